@@ -16,6 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: axi_clk gate open and reset synchronizers bypassed.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: both resets held inactive by the tester, so that shifting never
+# clears a chain. Their timing is judged in the func mode.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports afe_rst_n]
 
 source $constraints_dir/rxeq_environment.sdc
 source /opt/signoff/sdc.tcl
