@@ -1,106 +1,306 @@
 # SRAM CLOCKS
 # The SRAM drops its read data just after the next rising edge, which its
-# Liberty does not show, so its clock pins must not run ahead of the flops that
-# capture that data. The tree builder would put them on a macro branch of
-# their own, so they are taken off the clock before the tree is built and then
-# hung on the leaf net that clocks most of their capture flops.
+# Liberty does not show, so its clock pins must run behind the registers that
+# capture that data. The tree builder would put the macros on a branch of
+# their own, so their clock pins are taken off the clock before the tree is
+# built. The skew schedule then gives each macro's capture registers a clock
+# buffer of their own, at the level of the tree's leaves, and hangs the macro
+# behind it through a short chain of lag buffers.
 
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]}]
 }
 
-# Registers within a few gates downstream of some read data bits.
-proc capture_registers {sram} {
-  set found {}
-  set frontier {}
-  foreach port {dout0 dout1} {
-    foreach bit {0 7 15 23 31} {
-      set net [[$sram findITerm "$port\[$bit\]"] getNet]
-      if {$net ne "NULL"} { lappend frontier $net }
-    }
+proc detach_sram_clocks {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    [$inst findITerm clk0] disconnect
+    [$inst findITerm clk1] disconnect
+    incr count
   }
-  set seen {}
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        if {[is_register $inst]} {
-          lappend found $inst
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} continue
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-    set frontier $next
+  puts "clocks: clock pins of $count SRAMs taken off the tree"
+}
+
+# SKEW SCHEDULE
+# One row a group: a macro's clock pins and the registers that capture their
+# read data, the registers' offset from the mean arrival of the unscheduled
+# registers, and the macro pins' lag behind them (slow corner).
+proc read_skew_schedule {path} {
+  set stream [open $path]
+  set header [split [gets $stream] ,]
+  set rows {}
+  while {[gets $stream line] >= 0} {
+    if {$line eq ""} continue
+    set fields [split $line ,]
+    set row {}
+    foreach key [lrange $header 0 end-1] value [lrange $fields 0 [expr {[llength $header] - 2}]] { dict set row $key $value }
+    dict set row path [join [lrange $fields [expr {[llength $header] - 1}] end] ,]
+    lappend rows $row
+  }
+  close $stream
+  return $rows
+}
+
+proc db_instances {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "clocks: no instance matches $pattern" }
+    foreach cell $cells { lappend found [sta::sta_to_db_inst $cell] }
   }
   return $found
 }
 
-# Returns {sram net captures ...}: each SRAM with its clock net and those of
-# its capture registers that share that net.
-proc detach_sram_clocks {} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::sram_master} continue
-    set net [[$inst findITerm clk0] getNet]
-    if {$net ne [[$inst findITerm clk1] getNet]} { error "clocks: [$inst getName] has two clock nets" }
-    set captures {}
-    foreach register [capture_registers $inst] {
-      if {[[$register findITerm CLK] getNet] eq $net} { lappend captures $register }
-    }
-    if {![llength $captures]} { error "clocks: no capture register of [$inst getName] shares its clock" }
-    puts "clocks: [$inst getName] on [$net getName], [llength $captures] capture registers"
-    lappend detached [list $inst $net $captures]
-    [$inst findITerm clk0] disconnect
-    [$inst findITerm clk1] disconnect
+proc instance_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  return $detached
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-proc attach_sram_clocks {detached} {
-  foreach entry $detached {
-    lassign $entry sram net captures
+set group_buffer sky130_fd_sc_hd__clkbuf_16
+# Buffers for fine steps of delay, slowest first (about 0.04 to 0.13 ns apart
+# at ss with a group's load).
+set group_sizes {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+}
+set lag_sizes $group_sizes
+set lag_buffer sky130_fd_sc_hd__clkbuf_4
+set lag_stage_delay 0.40                    ;# slow corner, a lag buffer on a macro pin with the wire to it
+
+# Builds each group on the tree: the capture registers move from their leaves
+# to a group buffer that hangs where the leaf buffer that clocked most of them
+# hangs, so that the group starts at the leaves' own level. Each of the
+# group's macro pins gets its own lag buffers beside the group buffer, so that
+# the group net stays short and the lag buffer drives the wire to the pin.
+proc build_skew_schedule {rows} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach row $rows {
+    set name [dict get $row group]
+    set captures [db_instances [dict get $row captures]]
+    set macro [db_instances [list [dict get $row macro]]]
+    if {[dict get $row offset_ns] != 0} { error "clocks: group $name asks for an offset, which the tree script does not build" }
     set counts {}
     foreach register $captures { dict incr counts [[[$register findITerm CLK] getNet] getName] }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    set leaf_net [[ord::get_db_block] findNet $leaf]
-    [$sram findITerm clk0] connect $leaf_net
-    [$sram findITerm clk1] connect $leaf_net
-    puts "clocks: [$sram getName] on $leaf with [dict get $counts $leaf] of [llength $captures] capture registers"
-  }
-}
-
-# CLOCK FIGURES
-# Clock arrivals at a pin: the latest (slow corner) and the earliest (fast).
-proc clock_pin_arrivals {pin} {
-  set pin [get_pins $pin]
-  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-
-proc report_sram_clocks {detached} {
-  set lines {}
-  foreach entry $detached {
-    lassign $entry sram net captures
-    lassign [clock_pin_arrivals "[$sram getName]/clk0"] sram_late sram_early
-    set late {}
-    set early {}
-    foreach register $captures {
-      lassign [clock_pin_arrivals "[$register getName]/CLK"] register_late register_early
-      lappend late $register_late
-      lappend early $register_early
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    set parent [[[[driver_iterm $leaf] getInst] findITerm A] getNet]
+    set clock_pins {}
+    foreach register $captures { lappend clock_pins [$register findITerm CLK] }
+    set centre [instance_centre $captures]
+    set group [insert_clock_buffer $clock_pins clock_group_$name $centre $::group_buffer]
+    [$group findITerm A] disconnect
+    [$group findITerm A] connect $parent
+    set stages {}
+    foreach pin [dict get $row pins] {
+      set iterm [$macro findITerm $pin]
+      $iterm connect [[$group findITerm X] getNet]
+      set count [expr {max(1, int(round([dict get $row lag_ns] / $::lag_stage_delay)))}]
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage $centre $::lag_buffer
+      }
+      dict set stages $pin $count
     }
-    lappend lines [format "%-34s late %6.3f (captures %6.3f to %6.3f)  early %6.3f (captures %6.3f to %6.3f)" \
-      [$sram getName] $sram_late [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-      $sram_early [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    puts "clocks: group $name, [llength $captures] capture registers off [$leaf getName], [$macro getName] $stages"
+    lappend groups [list $name $macro $captures $stages]
+  }
+  return $groups
+}
+
+# Moves each group towards its offset (slow corner): a group more than
+# 0.25 ns late hangs one level higher up the tree, and one that is off by
+# more than 0.07 ns takes the next size of group buffer. A group moves up
+# once at most.
+set moved_groups {}
+proc trim_group_offsets {rows groups reference_net} {
+  set block [ord::get_db_block]
+  set reference [mean_late_arrival [branch_registers [$block findNet $reference_net]]]
+  set lines {}
+  foreach row $rows group $groups {
+    lassign $group name macro captures stages
+    set pins {}
+    foreach register $captures { lappend pins "[$register getName]/CLK" }
+    set error [expr {[mean_late_arrival $pins] - $reference - [dict get $row offset_ns]}]
+    set buffer [$block findInst clock_group_$name]
+    set size [lsearch $::group_sizes [[$buffer getMaster] getName]]
+    set input [[$buffer findITerm A] getNet]
+    set upper [driver_iterm $input]
+    if {$error > 0.25 && $upper ne "NULL" && [[$upper getInst] findITerm A] ne "NULL" &&
+        ![dict exists $::moved_groups $name]} {
+      dict set ::moved_groups $name 1
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+      set action "moved up"
+    } elseif {$error > 0.07 && $size < [llength $::group_sizes] - 1} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $::group_sizes [expr {$size + 1}]]]
+      set action "sized up"
+    } elseif {$error < -0.07 && $size > 0} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $::group_sizes [expr {$size - 1}]]]
+      set action "sized down"
+    } else {
+      set action "kept"
+    }
+    lappend lines [format "%-9s %+.3f ns from its offset: %s" $name $error $action]
   }
   return [join $lines "\n"]
+}
+
+# Sizes the last lag buffer of each pin where the achieved lag (slow corner)
+# is off its target by more than 0.07 ns, and adds or removes a buffer where
+# sizing has run out.
+proc trim_skew_schedule {rows groups} {
+  set block [ord::get_db_block]
+  set trimmed {}
+  foreach row $rows group $groups {
+    lassign $group name macro captures stages
+    set target [dict get $row lag_ns]
+    dict for {pin count} $stages {
+      set iterm [$macro findITerm $pin]
+      set error [expr {[schedule_lag $macro $pin $captures] - $target}]
+      set buffer [$block findInst clock_lag_${name}_${pin}_$count]
+      set size [lsearch $::lag_sizes [[$buffer getMaster] getName]]
+      if {$error > 0.07 && $size < [llength $::lag_sizes] - 1} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $::lag_sizes [expr {$size + 1}]]]
+      } elseif {$error > 0.07 && $count > 1} {
+        remove_chain_buffer $buffer
+        incr count -1
+      } elseif {$error < -0.07 && $size > 0} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $::lag_sizes [expr {$size - 1}]]]
+      } elseif {$error < -0.07} {
+        incr count
+        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$count \
+          [[$block findInst clock_group_$name] getLocation] $::lag_buffer
+      }
+      dict set stages $pin $count
+    }
+    lappend trimmed [list $name $macro $captures $stages]
+  }
+  return $trimmed
+}
+
+proc schedule_lag {macro pin captures} {
+  set pins {}
+  foreach register $captures { lappend pins "[$register getName]/CLK" }
+  return [expr {[get_property [get_pins "[$macro getName]/$pin"] arrival_max_rise] - [mean_late_arrival $pins]}]
+}
+
+proc report_skew_schedule {groups reference_net} {
+  set block [ord::get_db_block]
+  set reference [mean_late_arrival [branch_registers [$block findNet $reference_net]]]
+  set lines [list [format "unscheduled registers on %s: mean late arrival %.3f" $reference_net $reference]]
+  foreach group $groups {
+    lassign $group name macro captures stages
+    set pins {}
+    foreach register $captures { lappend pins "[$register getName]/CLK" }
+    set line [format "%-9s captures %+.3f ns, %s" $name [expr {[mean_late_arrival $pins] - $reference}] [$macro getName]]
+    dict for {pin count} $stages {
+      append line [format " %s lag %.3f ns (%d)" $pin [schedule_lag $macro $pin $captures] $count]
+    }
+    lappend lines $line
+  }
+  return [join $lines "\n"]
+}
+
+# LEAVES
+# The builder leaves a few registers on the nets between its levels, which
+# clocks them half a nanosecond early, and gives every leaf the same buffer
+# whether it drives 5 registers or 80. Stray registers move to the nearest
+# leaf below their net, and each leaf buffer is then sized so that its
+# registers arrive near the mean of its tree.
+set leaf_sizes {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set leaf_size_step 0.08                     ;# slow corner, about one size at 40 registers
+
+proc tree_buffers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm X] ne "NULL"} { lappend found $inst }
+  }
+  return $found
+}
+
+proc move_stray_registers {} {
+  set moved 0
+  foreach buffer [tree_buffers clkbuf_*] {
+    if {[string match clkbuf_leaf_* [$buffer getName]]} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} { lappend registers $iterm }
+      if {[string match clkbuf_leaf_* [$inst getName]]} { lappend leaves $inst }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best {}
+      set best_distance {}
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr moved
+    }
+  }
+  return "stray registers moved to a leaf: $moved"
+}
+
+proc leaf_register_mean {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { lappend pins "[[$iterm getInst] getName]/CLK" }
+  }
+  if {![llength $pins]} { return {} }
+  return [list [mean_late_arrival $pins] [llength $pins]]
+}
+
+# One step up or down for each leaf whose registers are more than half a
+# step from their tree's mean (slow corner).
+proc size_leaves {} {
+  set trees {}
+  foreach leaf [tree_buffers clkbuf_leaf_*] {
+    regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf getName] -> tree
+    set figures [leaf_register_mean $leaf]
+    if {![llength $figures]} continue
+    dict lappend trees $tree [list $leaf {*}$figures]
+  }
+  set up 0
+  set down 0
+  dict for {tree leaves} $trees {
+    set total 0.0
+    set count 0
+    foreach entry $leaves {
+      lassign $entry leaf mean registers
+      set total [expr {$total + $mean * $registers}]
+      incr count $registers
+    }
+    set target [expr {$total / $count}]
+    foreach entry $leaves {
+      lassign $entry leaf mean registers
+      set size [lsearch $::leaf_sizes [[$leaf getMaster] getName]]
+      if {$size < 0} continue
+      if {$mean > $target + $::leaf_size_step / 2 && $size < [llength $::leaf_sizes] - 1} {
+        $leaf swapMaster [[ord::get_db] findMaster [lindex $::leaf_sizes [expr {$size + 1}]]]
+        incr up
+      } elseif {$mean < $target - $::leaf_size_step / 2 && $size > 0} {
+        $leaf swapMaster [[ord::get_db] findMaster [lindex $::leaf_sizes [expr {$size - 1}]]]
+        incr down
+      }
+    }
+  }
+  return "leaf buffers sized up $up, down $down"
 }
 
 # GATED BRANCHES
@@ -137,13 +337,13 @@ proc mean_late_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The delay buffers ahead of a gate that drive nothing else, nearest first.
+# The buffers ahead of a gate that drive nothing else, nearest first.
 proc gate_delay_chain {gate} {
   set chain {}
   set net [[$gate findITerm CLK] getNet]
   while {[llength [$net getITerms]] == 2} {
     set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} break
+    if {$driver eq "NULL" || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} break
     lappend chain [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -171,10 +371,11 @@ proc remove_chain_buffer {buffer} {
 
 # A buffer between some loads and their net, by odb: the resizer's
 # insert_buffer leaves the parasitics stale for the next one (EST-0104).
-proc insert_clock_buffer {loads name location} {
+proc insert_clock_buffer {loads name location {master {}}} {
+  if {$master eq ""} { set master $::gate_buffer }
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set load [odb::dbNet_create $block ${name}_net]
   $load setSigType CLOCK
   foreach iterm $loads {

@@ -21,14 +21,21 @@ set block [ord::get_db_block]
 # (CTS-0114). axi_clk_out comes back when the SDC is read after the tree.
 delete_generated_clock [get_clocks axi_clk_out]
 set start [clock seconds]
-set sram_clocks [detach_sram_clocks]
+detach_sram_clocks
 repair_clock_inverters
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
-  -repair_clock_nets -apply_ndr none
-attach_sram_clocks $sram_clocks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
 puts "time clock_tree_synthesis [expr {[clock seconds] - $start}] s"
+
+# The builder puts a buffer between each clock and its register tree, which
+# drives only the tree's first buffer and costs a stage.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  if {[llength [[[$inst findITerm X] getNet] getITerms]] != 2} continue
+  puts "clocks: [$inst getName] removed"
+  remove_chain_buffer $inst
+}
 
 # PORT
 # The port's driver cannot drive the wire up to the tree's root quickly, so a
@@ -36,7 +43,7 @@ puts "time clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 insert_clock_buffer [[$block findNet core_clk] getITerms] clock_port \
-  [list [ord::microns_to_dbu $port_x] [ord::microns_to_dbu 14.0]]
+  [list [ord::microns_to_dbu $port_x] [ord::microns_to_dbu 14.0]] $clock_root_buffer
 puts "clocks: port buffer clock_port at $port_x 14.0"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -47,13 +54,35 @@ detailed_placement
 # now that the tree exists, and once more after the branches move.
 set ::clock_tree_built 1
 read_constraints constraints/rxeq_func.sdc
+puts [move_stray_registers]
 estimate_parasitics -placement
-puts [balance_gated_branches core_clk_regs]
+puts [size_leaves]
 estimate_parasitics -placement
-puts [balance_gated_branches core_clk_regs]
+puts [size_leaves]
+detailed_placement
 estimate_parasitics -placement
-set balance [balance_gated_branches core_clk_regs 0]
+foreach round {1 2 3} {
+  puts [balance_gated_branches core_clk]
+  estimate_parasitics -placement
+}
+set balance [balance_gated_branches core_clk 0]
 puts $balance
+
+# SKEW SCHEDULE
+set schedule [read_skew_schedule $skew_schedule]
+set groups [build_skew_schedule $schedule]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+foreach round {1 2 3 4} {
+  puts [trim_group_offsets $schedule $groups core_clk]
+  estimate_parasitics -placement
+}
+foreach round {1 2 3} {
+  set groups [trim_skew_schedule $schedule $groups]
+  estimate_parasitics -placement
+}
+puts [report_skew_schedule $groups core_clk]
 
 detailed_placement
 connect_supplies
@@ -71,7 +100,6 @@ set start [clock seconds]
 free_test_ports
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_hold
 puts "time repair_timing [expr {[clock seconds] - $start}] s"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -88,12 +116,12 @@ puts $out [corner_summary func repaired]
 lassign [cell_area_figures] cell_area hold_area hold_count
 puts $out [format "cells %.0f um2, hold cells %d with %.0f um2 (%.2f%%)" $cell_area $hold_count $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
-puts $out "\nSRAM clock pins against their capture registers"
-puts $out [report_sram_clocks $sram_clocks]
+puts $out "\nSkew schedule"
+puts $out [report_skew_schedule $groups core_clk]
 close $out
 report_clock_latency -scenes slow > $reports/4_cts_latency_slow.txt
 report_clock_latency -scenes fast > $reports/4_cts_latency_fast.txt
 exec cat $reports/4_cts.txt >@ stdout
 
 check_supplies
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_2_cts_setup.odb

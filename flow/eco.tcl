@@ -35,7 +35,6 @@ if {[worst_slack -min] < $hold_margin} {
   # Cells in place stay LOCKED through legalization, so only the new buffers
   # move. The nets whose pins changed lose their wires and are routed again.
   set old_cells {}
-  set touched_extra {}
   foreach inst [$block getInsts] { dict set old_cells [$inst getName] 1 }
   set placed {}
   foreach inst [$block getInsts] {
@@ -49,36 +48,12 @@ if {[worst_slack -min] < $hold_margin} {
 
   repair_hold
 
-  # RESET SYNCHRONIZER
-  # Shift mode times core_rst_n as a clocked input, and its removal check at
-  # the reset synchronizer misses by 0.6 ns at ss. A delay cell ahead of the
-  # two clear pins covers it; func bounds the same path only by a 13.333 ns
-  # maximum.
-  set clears {}
-  foreach name {{clock_unit.core_reset_sync.release_sync.stage\[0\]_reg} clock_unit.core_reset_sync.release_sync.q_reg} {
-    set clear [$block findInst $name]
-    if {$clear eq "NULL"} { error "eco: no $name" }
-    lappend clears $clear
-  }
-  set reset_net [[[lindex $clears 0] findITerm RESET_B] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1] reset_sync_delay]
-  set delayed [odb::dbNet_create $block reset_sync_delayed]
-  foreach clear $clears {
-    [$clear findITerm RESET_B] disconnect
-    [$clear findITerm RESET_B] connect $delayed
-  }
-  [$delay findITerm A] connect $reset_net
-  [$delay findITerm X] connect $delayed
-  $delay setLocation {*}[[lindex $clears 0] getLocation]
-  $delay setPlacementStatus PLACED
-  dict set touched_extra [$reset_net getName] $reset_net
-
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $placed { $inst setPlacementStatus PLACED }
   connect_supplies
 
-  set touched $touched_extra
+  set touched {}
   foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]]} continue
     foreach iterm [$inst getITerms] {

@@ -62,3 +62,13 @@ set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIV
 set placement_density 0.60
 set min_routing_layer met1
 set max_routing_layer met5
+
+# CLOCK TREE
+# buf_16 is about 50 ps a stage faster than clkbuf_16 at ss, and the tree has
+# eight stages, so the tree is built from the plain buffers. Clusters of 50
+# registers keep a leaf buffer near 0.4 ns at ss.
+set clock_root_buffer sky130_fd_sc_hd__buf_16
+set clock_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set clock_cluster_size 50
+set clock_cluster_diameter 150
+set skew_schedule flow/skew_schedule.csv

@@ -108,11 +108,13 @@ if {$step eq "global"} {
   puts "time detailed_route [expr {[clock seconds] - $start}] s"
 
   # ANTENNAS
-  # Global routing took most of them. One more round here costs a reroute of
-  # the nets it touched.
-  if {[check_antennas] && [repair_antennas $diode_cell -iterations 1 -ratio_margin 10]} {
+  # Global routing took most of them. Each round here costs a reroute of the
+  # nets it touched, and one round left 34 of 175 nets in run 005.
+  foreach round {1 2 3} {
+    if {![check_antennas] || ![repair_antennas $diode_cell -iterations 3 -ratio_margin 10]} break
     legalize
     detailed_route {*}$route_args
+    puts "time antenna round $round [expr {[clock seconds] - $start}] s"
   }
   check_antennas -report_file $reports/5_route_antennas.txt
 
