@@ -39,7 +39,7 @@ PLACE_INPUTS := $(BUILD)/3_1_place_gp.odb flow/setup.tcl flow/physical.tcl flow/
 TIMING_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/timing.tcl flow/reports.tcl constraints/*.sdc $(SRAM_LIB)
 STAGE_SCRIPTS := flow/setup.tcl flow/physical.tcl flow/power.tcl flow/reports.tcl flow/corners.tcl \
   constraints/*.sdc $(SRAM_LIB) $(SRAM_FAST_LIB)
-CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/clocks.tcl flow/skew_schedule.csv $(STAGE_SCRIPTS)
 GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS)
 ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl $(STAGE_SCRIPTS)
@@ -48,19 +48,19 @@ GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
   flow/macros.tcl scripts/check_floorplan.tcl
 
-.PHONY: all ci ci-function ci-flow scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
+.PHONY: all ci ci-function ci-flow signoff clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
   eco final final_timing gds early clean FORCE
 all: synth floorplan global_place place timing check images cts global_route route eco final final_timing gds
 
 ci: ci-function ci-flow
 
 # CONTINUOUS INTEGRATION
-# The bench and mutants on the RTL, then the flow to placement with its own
+# The bench, coverage and mutants on the RTL, then the flow to placement with its own
 # checks and the sign-off's early run on the placed database.
 ci-function:
 	python3 model/check_model.py
 	python3 scripts/four_state.py --work build/checks/four_state
-	signoff run signoff/rxeq.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/rxeq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow: place check
 	signoff run signoff/rxeq.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early
@@ -176,6 +176,7 @@ $(REPORTS)/3_place_%.txt: $(KEYS)/timing
 $(BUILD)/4_cts.odb: $(KEYS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "time cts %e s" $(ROUTE_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	/usr/bin/time -f "time cts hold %e s" $(ROUTE_OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(LOGS)/4_cts_hold.log
 
 $(BUILD)/5_1_grt.odb: $(KEYS)/global_route
 	ROUTE_STEP=global /usr/bin/time -f "time global_route %e s" $(ROUTE_OPENROAD) flow/route.tcl 2>&1 \
@@ -229,6 +230,27 @@ $(REPORTS)/%.png: $(KEYS)/images
 	STAGE=$* IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
 
 # SIGN-OFF
+# The whole flow to GDS, the sign-off run, and then the project's own checks,
+# each of which runs even when an earlier one has failed. The clock checks
+# read the sign-off run's extracted parasitics.
+SIGNOFF_OUT ?= build/signoff/rxeq
+SIGNOFF_FLAGS ?=
+PROJECT_CHECKS := check scan-shift four-state clock-checks hold-share
+signoff: all
+	@status=0; \
+	signoff run signoff/rxeq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-checks:
+	python3 scripts/clock_checks.py --database $(BUILD)/6_final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/slow.spef \
+	  --spef-fast $(SIGNOFF_OUT)/parasitics/fast.spef --schedule flow/skew_schedule.csv --work build/checks/clocks
+
+hold-share:
+	python3 scripts/hold_share.py --database $(BUILD)/6_final.odb --work build/checks/hold_share
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/rxeq.toml --early $(BUILD)/3_place.odb --out build/flow-early
 

@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import shutil
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TREE_CLOCKS = {"core_clk", "axi_clk"}
+CLOCKS = TREE_CLOCKS | {"afe_clk"}
+ORDER_MARGIN = 0.050
+MACRO_CLOCK_PINS = {"clk0", "clk1"}
+COLUMNS = ["record", "group", "pin", "clock", "kind", "late", "early", "hold", "reference", "point", "point_late",
+           "point_early", "read_setup", "input_setup", "input_hold", "count"]
+NUMBERS = {
+    "sink": ["late", "early"],
+    "pattern": ["count"],
+    "group": ["read_setup", "input_setup", "input_hold", "count"],
+    "pair": ["point_late", "point_early"],
+    "stray": ["count"],
+    "end": ["count"],
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def fail(message):
+    raise CheckError(message)
+
+
+def need_file(path, what):
+    if not Path(path).is_file():
+        fail(f"{what} {path} not found")
+
+
+def read_schedule(path):
+    need_file(path, "schedule")
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        expected = ["group", "macro", "pins", "captures", "offset_ns", "lag_ns", "path"]
+        if reader.fieldnames == [name for name in expected if name != "pins"]:
+            fail(f"{path} has no pins column, so each row must name the macro clock pins of its group "
+                 f"(columns {','.join(expected)})")
+        if reader.fieldnames != expected:
+            fail(f"{path}: columns {reader.fieldnames}, expected {expected}")
+        rows = []
+        owners = {}
+        for number, row in enumerate(reader, start=2):
+            if not any(row.values()):
+                continue
+            try:
+                row["offset_ns"] = float(row["offset_ns"])
+                row["lag_ns"] = float(row["lag_ns"])
+            except (TypeError, ValueError):
+                fail(f"{path} line {number}: offset_ns or lag_ns is not a number")
+            row["captures"] = row["captures"].split()
+            row["pins"] = (row["pins"] or "").split()
+            if not row["group"] or not row["macro"] or not row["pins"] or not row["captures"]:
+                fail(f"{path} line {number}: group, macro, pins and captures must all be given")
+            if any(row["group"] == other["group"] for other in rows):
+                fail(f"{path} line {number}: group {row['group']} is given twice")
+            for index, pin in enumerate(row["pins"]):
+                if pin not in MACRO_CLOCK_PINS:
+                    fail(f"{path} line {number}: {pin} is not a macro clock pin "
+                         f"({', '.join(sorted(MACRO_CLOCK_PINS))})")
+                if pin in row["pins"][:index]:
+                    fail(f"{path} line {number}: {pin} is listed twice in group {row['group']}")
+                owner = owners.setdefault((row["macro"], pin), (row["group"], number))
+                if owner != (row["group"], number):
+                    fail(f"{path} line {number}: {row['macro']}/{pin} is in group {owner[0]} (line {owner[1]}) "
+                         f"and in group {row['group']}")
+            rows.append(row)
+    if not rows:
+        fail(f"{path} has no rows")
+    for macro in dict.fromkeys(row["macro"] for row in rows):
+        missing = sorted(pin for pin in MACRO_CLOCK_PINS if (macro, pin) not in owners)
+        if missing:
+            fail(f"{path}: {macro} has clock pins in no group: {', '.join(missing)}")
+    return rows
+
+
+# SESSIONS
+def run_corner(corner, spef, args):
+    table = args.work / f"arrivals_{corner}.csv"
+    log = args.work / f"arrivals_{corner}.log"
+    table.unlink(missing_ok=True)
+    env = os.environ | {
+        "CLOCK_DATABASE": str(args.database),
+        "CLOCK_SPEF": spef,
+        "CLOCK_CORNER": corner,
+        "CLOCK_SCHEDULE": str(args.schedule),
+        "CLOCK_TABLE": str(table),
+    }
+    command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), "scripts/clock_arrivals.tcl"]
+    print(f"clock_checks: {corner} corner, log {log}", flush=True)
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
+                                    timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"{corner}: openroad timed out after {args.timeout} s (log {log})")
+    lines = log.read_text(errors="replace").splitlines()
+    errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
+    if result.returncode != 0 or errors:
+        fail(f"{corner}: openroad exit code {result.returncode} (log {log})\n  " + "\n  ".join((errors or lines)[-10:]))
+
+    # A SPEF that names pins the database lacks leaves parasitics out, and the
+    # reader only warns.
+    if spef != "estimate":
+        spef_warnings = [line for line in lines if "WARNING" in line and spef in line]
+        if spef_warnings:
+            fail(f"{corner}: {len(spef_warnings)} or more warnings reading {spef}, such as\n  {spef_warnings[0]}\n"
+                 "  the SPEF names pins the database lacks; use the database's own SPEF, "
+                 "or --estimate while developing")
+    return read_table(table)
+
+
+def read_table(path):
+    need_file(path, "arrival table")
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        if reader.fieldnames != COLUMNS:
+            fail(f"{path}: columns {reader.fieldnames}")
+        rows = list(reader)
+    data = {"corner": None, "sinks": [], "patterns": [], "groups": {}, "pairs": [], "stray": None}
+    for number, row in enumerate(rows, start=2):
+        record = row["record"]
+        if record not in NUMBERS and record != "corner":
+            fail(f"{path} line {number}: unknown record {record!r}")
+        for key in NUMBERS.get(record, []):
+            try:
+                row[key] = float(row[key])
+            except (TypeError, ValueError):
+                fail(f"{path} line {number}: {key} {row[key]!r} is not a number")
+        if record == "corner":
+            data["corner"] = row
+        elif record == "sink":
+            if row["clock"] not in CLOCKS:
+                fail(f"{path} line {number}: {row['pin']} has clocks {row['clock']!r}")
+            data["sinks"].append(row)
+        elif record == "pattern":
+            data["patterns"].append(row)
+        elif record == "group":
+            data["groups"][row["group"]] = row
+        elif record == "pair":
+            data["pairs"].append(row)
+        elif record == "stray":
+            data["stray"] = int(row["count"])
+        elif record == "end":
+            if int(row["count"]) != len(rows) or number != len(rows) + 1:
+                fail(f"{path}: end record counts {row['count']:.0f} rows, the table has {len(rows)}")
+            data["end"] = True
+    if not data.get("end"):
+        fail(f"{path} has no end record (session cut short?)")
+    if data["stray"]:
+        fail(f"{path}: {data['stray']} registers are on neither clock tree")
+    unmatched = [f"{row['group']} {row['pin']}" for row in data["patterns"] if row["count"] == 0]
+    if unmatched:
+        fail(f"capture patterns that match no register: {', '.join(unmatched)}")
+    return data
+
+
+# FIGURES
+def corner_figures(data, schedule):
+    unscheduled = [sink["late"] for sink in data["sinks"]
+                   if sink["kind"] == "register" and sink["clock"] in TREE_CLOCKS and not sink["group"]]
+    if not unscheduled:
+        fail("no unscheduled registers on the core_clk tree")
+    mean = statistics.fmean(unscheduled)
+    figures = {"mean": mean, "insertion": max(unscheduled), "skew": max(unscheduled) - min(unscheduled),
+               "count": len(unscheduled), "groups": {}}
+    for row in schedule:
+        group = row["group"]
+        if group not in data["groups"]:
+            fail(f"group {group} is missing from the arrival table")
+        captures = [sink for sink in data["sinks"] if sink["group"] == group and sink["kind"] == "register"]
+        macro_pins = {sink["pin"]: sink for sink in data["sinks"] if sink["group"] == group and sink["kind"] == "macro"}
+        expected_pins = {f"{row['macro']}/{pin}" for pin in row["pins"]}
+        if set(macro_pins) != expected_pins:
+            fail(f"group {group}: clock pins {', '.join(sorted(macro_pins)) or 'none'} on the trees, "
+                 f"expected {', '.join(sorted(expected_pins))}")
+        for sink in captures:
+            if sink["hold"] == "":
+                fail(f"{sink['pin']}: no hold check found at its data pin")
+            sink["hold"] = float(sink["hold"])
+        offsets = [sink["late"] - mean for sink in captures + list(macro_pins.values())]
+        achieved = {"capture registers": statistics.fmean(sink["late"] for sink in captures) - mean}
+        achieved.update((pin, macro_pins[pin]["late"] - mean) for pin in sorted(macro_pins))
+
+        # Capture order, with the common path's pessimism given back
+        margins = []
+        for pair in data["pairs"]:
+            if pair["group"] != group:
+                continue
+            register = next((sink for sink in captures if sink["pin"] == pair["pin"]), None)
+            macro = macro_pins.get(pair["reference"])
+            if register is None or macro is None:
+                fail(f"pair {pair['pin']} and {pair['reference']} is not in group {group}")
+            margin = (macro["early"] - register["late"] - register["hold"] - ORDER_MARGIN
+                      + pair["point_late"] - pair["point_early"])
+            margins.append((margin, register["pin"], macro["pin"], pair["point"]))
+        if not margins:
+            fail(f"group {group} has no pair of capture register and macro clock pin")
+        figures["groups"][group] = {
+            "achieved": achieved,
+            "worst_offset": max(offsets, key=abs),
+            "order": min(margins),
+            "slacks": data["groups"][group],
+        }
+    return figures
+
+
+def verdict(ok):
+    return "PASS" if ok else "FAIL"
+
+
+def judge(figures, schedule, args):
+    lines = []
+    results = {}
+    ratio = figures["fast"]["mean"] / figures["slow"]["mean"]
+    tolerance = {"slow": args.slow_tolerance, "fast": args.fast_tolerance}
+    scale = {"slow": 1.0, "fast": ratio}
+
+    # CLOCK TARGETS
+    ok = True
+    for corner in ("slow", "fast"):
+        corner_data = figures[corner]
+        worst = max(((group["worst_offset"], name) for name, group in corner_data["groups"].items()),
+                    key=lambda item: abs(item[0]))
+        corner_ok = (corner_data["insertion"] <= args.max_insertion and corner_data["skew"] <= args.max_skew
+                     and abs(worst[0]) <= args.max_offset)
+        ok &= corner_ok
+        lines.append(f"clock_targets {corner}: {verdict(corner_ok)} insertion {corner_data['insertion']:.3f} ns "
+                     f"(max {args.max_insertion}), skew {corner_data['skew']:.3f} ns (max {args.max_skew}) over "
+                     f"{corner_data['count']} unscheduled registers (mean {corner_data['mean']:.3f} ns), "
+                     f"worst offset {worst[0]:+.3f} ns in {worst[1]} (max +-{args.max_offset})")
+    results["clock_targets"] = ok
+
+    # CAPTURE ORDER
+    ok = True
+    for row in schedule:
+        parts = []
+        for corner in ("slow", "fast"):
+            margin, register, macro_pin, point = figures[corner]["groups"][row["group"]]["order"]
+            ok &= margin >= 0.0
+            parts.append(f"{corner} {margin:+.3f} ns ({register} against {macro_pin.rsplit('/', 1)[1]}, common point "
+                         f"{point})")
+        lines.append(f"capture_order {row['group']} {row['macro']}/{{{','.join(row['pins'])}}}: worst margin "
+                     + ", ".join(parts))
+    lines.append(f"capture_order: {verdict(ok)} (late capture + hold + {ORDER_MARGIN:.3f} ns <= early macro clock, "
+                 "common path pessimism removed)")
+    results["capture_order"] = ok
+
+    # SKEW SCHEDULE
+    ok = True
+    table = []
+    for row in schedule:
+        group = row["group"]
+        slacks = {corner: figures[corner]["groups"][group]["slacks"] for corner in ("slow", "fast")}
+        setup = min(min(slack["read_setup"], slack["input_setup"]) for slack in slacks.values())
+        hold = min(slack["input_hold"] for slack in slacks.values())
+        ok &= setup >= 0.0 and hold >= 0.0
+        for label in figures["slow"]["groups"][group]["achieved"]:
+            intended = row["offset_ns"] + (0.0 if label == "capture registers" else row["lag_ns"])
+            cells = {}
+            for corner in ("slow", "fast"):
+                wanted = intended * scale[corner]
+                achieved = figures[corner]["groups"][group]["achieved"][label]
+                good = abs(achieved - wanted) <= tolerance[corner]
+                ok &= good
+                cells[corner] = (wanted, achieved, good)
+            table.append((group, label, cells, row["path"], setup, hold))
+            parts = [f"{corner} intended {wanted:+.3f} achieved {achieved:+.3f} ns {verdict(good)}"
+                     for corner, (wanted, achieved, good) in cells.items()]
+            lines.append(f"skew_schedule {group} {label}: {', '.join(parts)}, setup slack {setup:.3f}, "
+                         f"hold slack {hold:.3f}")
+    lines.append(f"skew_schedule: {verdict(ok)} ({len(schedule)} groups, every capture pattern matched, tolerance "
+                 f"{args.slow_tolerance} ns at slow, {args.fast_tolerance} ns at fast with intended offsets scaled "
+                 f"by {ratio:.3f})")
+    results["skew_schedule"] = ok
+    return lines, results, table
+
+
+# SCHEDULE TABLE
+def write_schedule(path, table, figures, source):
+    rows = []
+    for group, label, cells, served, setup, hold in table:
+        figures_ns = [f"{cells[corner][index]:+.3f}" for corner in ("slow", "fast") for index in (0, 1)]
+        rows.append([group, f"``{label}``" if "/" in label else label, *figures_ns, served, f"{setup:.3f}",
+                     f"{hold:.3f}"])
+    header = ["Group", "Clock pin", "Intended ss", "Achieved ss", "Intended ff", "Achieved ff", "Path served",
+              "Setup slack", "Hold slack"]
+    text = ["Skew schedule", "=============", "",
+            f"Clock arrivals of the skew schedule on {source}. An offset is the late arrival less the mean late "
+            "arrival of the unscheduled core_clk-tree registers, which is "
+            f"{figures['slow']['mean']:.3f} ns at ss and {figures['fast']['mean']:.3f} ns at ff. A capture group is "
+            "given by its mean. The slacks are the worst of both corners and cover only the macro ports of the group "
+            "(port 0 for clk0, port 1 for clk1), for setup on the read paths and into the macro, and for hold into the "
+            "macro. All figures are in ns.", "",
+            ".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        text.append(f"   * - {row[0]}")
+        text.extend(f"     - {cell}" for cell in row[1:])
+    path.write_text("\n".join(text) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock tree targets, capture order and skew schedule.")
+    parser.add_argument("--database", type=Path, default=Path("build/rxeq/6_final.odb"))
+    parser.add_argument("--spef-slow", default="build/rxeq/6_final.spef")
+    parser.add_argument("--spef-fast", default="build/rxeq/6_final.spef")
+    parser.add_argument("--estimate", action="store_true", help="placement parasitics instead of a SPEF")
+    parser.add_argument("--schedule", type=Path, default=Path("flow/skew_schedule.csv"))
+    parser.add_argument("--work", type=Path, default=Path("build/checks/clocks"))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
+    parser.add_argument("--max-insertion", type=float, default=3.5)
+    parser.add_argument("--max-skew", type=float, default=0.7)
+    parser.add_argument("--max-offset", type=float, default=2.0)
+    parser.add_argument("--slow-tolerance", type=float, default=0.15)
+    parser.add_argument("--fast-tolerance", type=float, default=0.10)
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    try:
+        if not shutil.which("openroad"):
+            fail("openroad not found on PATH")
+        need_file(args.database, "database")
+        for path in ("scripts/clock_arrivals.tcl", "constraints/rxeq_func.sdc"):
+            need_file(path, "file")
+        spefs = {"slow": args.spef_slow, "fast": args.spef_fast}
+        if args.estimate:
+            spefs = {"slow": "estimate", "fast": "estimate"}
+            source = f"{args.database} with placement-estimated parasitics (an estimate, not sign-off parasitics)"
+        else:
+            for spef in spefs.values():
+                need_file(spef, "SPEF")
+            source = f"{args.database} with {args.spef_slow} (ss) and {args.spef_fast} (ff)"
+        schedule = read_schedule(args.schedule)
+        args.work.mkdir(parents=True, exist_ok=True)
+        if args.estimate:
+            print("clock_checks: NOTE parasitics are estimated from placement, so every figure is an estimate")
+
+        data = {corner: run_corner(corner, spefs[corner], args) for corner in ("slow", "fast")}
+        figures = {corner: corner_figures(data[corner], schedule) for corner in data}
+        lines, results, table = judge(figures, schedule, args)
+    except CheckError as error:
+        print(f"clock_checks: ERROR {error}")
+        return 2
+
+    lines.insert(0, f"clock_checks on {source}")
+    lines += [f"{verdict(ok)} {key}" for key, ok in results.items()]
+    print("\n".join(lines))
+    (args.work / "summary.txt").write_text("\n".join(lines) + "\n")
+    write_schedule(args.work / "schedule.rst", table, figures, source)
+    print(f"clock_checks: wrote {args.work}/summary.txt and {args.work}/schedule.rst")
+    return 0 if all(results.values()) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

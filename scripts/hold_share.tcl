@@ -1,0 +1,29 @@
+read_db $::env(HOLD_DATABASE)
+set block [ord::get_db_block]
+set hold_names $::env(HOLD_NAMES)
+
+proc area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set out [open $::env(HOLD_TABLE) w]
+puts $out "record,name,type,count,area"
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict incr counts [$master getName]
+  if {[regexp $hold_names [$inst getName]]} {
+    puts $out "hold,[$inst getName],[$master getName],1,[format %.4f [area $master]]"
+  }
+}
+
+# MASTERS
+set rows 0
+dict for {name count} $counts {
+  set master [[ord::get_db] findMaster $name]
+  puts $out "master,$name,[$master getType],$count,[format %.4f [area $master]]"
+  incr rows
+}
+puts $out "end,,,$rows,"
+close $out
+puts "hold_share: [dict size $counts] masters in $::env(HOLD_TABLE)"
