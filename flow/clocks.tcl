@@ -52,6 +52,11 @@ proc db_instances {patterns} {
   return $found
 }
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc instance_centre {insts} {
   set x 0
   set y 0
@@ -77,8 +82,9 @@ set lag_stage_delay 0.40                    ;# slow corner, a lag buffer on a ma
 # Builds each group on the tree: the capture registers move from their leaves
 # to a group buffer that hangs where the leaf buffer that clocked most of them
 # hangs, so that the group starts at the leaves' own level. Each of the
-# group's macro pins gets its own lag buffers beside the group buffer, so that
-# the group net stays short and the lag buffer drives the wire to the pin.
+# group's macro pins gets its own lag buffers beside the pin, since a macro's
+# two clock pins lie on opposite edges and a small lag buffer is slow on a
+# long wire.
 proc build_skew_schedule {rows} {
   set block [ord::get_db_block]
   set groups {}
@@ -103,7 +109,7 @@ proc build_skew_schedule {rows} {
       $iterm connect [[$group findITerm X] getNet]
       set count [expr {max(1, int(round([dict get $row lag_ns] / $::lag_stage_delay)))}]
       for {set stage 1} {$stage <= $count} {incr stage} {
-        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage $centre $::lag_buffer
+        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage [pin_centre $iterm] $::lag_buffer
       }
       dict set stages $pin $count
     }
@@ -174,8 +180,7 @@ proc trim_skew_schedule {rows groups} {
         $buffer swapMaster [[ord::get_db] findMaster [lindex $::lag_sizes [expr {$size - 1}]]]
       } elseif {$error < -0.07} {
         incr count
-        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$count \
-          [[$block findInst clock_group_$name] getLocation] $::lag_buffer
+        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$count [pin_centre $iterm] $::lag_buffer
       }
       dict set stages $pin $count
     }

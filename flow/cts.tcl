@@ -77,8 +77,6 @@ estimate_parasitics -placement
 foreach round {1 2 3 4} {
   puts [trim_group_offsets $schedule $groups core_clk]
   estimate_parasitics -placement
-}
-foreach round {1 2 3} {
   set groups [trim_skew_schedule $schedule $groups]
   estimate_parasitics -placement
 }
