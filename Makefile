@@ -244,9 +244,12 @@ signoff: all
 	done; \
 	exit $$status
 
+# The sign-off run names its parasitics after the Liberty corners.
+SIGNOFF_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/ss_*.spef) $(SIGNOFF_OUT)/parasitics/ss.spef)
+SIGNOFF_FAST_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/ff_*.spef) $(SIGNOFF_OUT)/parasitics/ff.spef)
 clock-checks:
-	python3 scripts/clock_checks.py --database $(BUILD)/6_final.odb --spef-slow $(SIGNOFF_OUT)/parasitics/slow.spef \
-	  --spef-fast $(SIGNOFF_OUT)/parasitics/fast.spef --schedule flow/skew_schedule.csv --work build/checks/clocks
+	python3 scripts/clock_checks.py --database $(BUILD)/6_final.odb --spef-slow $(SIGNOFF_SLOW_SPEF) \
+	  --spef-fast $(SIGNOFF_FAST_SPEF) --schedule flow/skew_schedule.csv --work build/checks/clocks
 
 hold-share:
 	python3 scripts/hold_share.py --database $(BUILD)/6_final.odb --work build/checks/hold_share
