@@ -119,17 +119,17 @@ $(KEYS)/route_images: FORCE | $(BUILD)/6_final.odb
 	$(call update_key,$(BUILD)/4_cts.odb $(BUILD)/6_final.odb flow/setup.tcl flow/physical.tcl flow/layout_image.tcl,)
 $(KEYS)/sram_views: FORCE
 	$(call update_key,$(SHIPPED_SRAM_LIB) $(SHIPPED_SRAM_LEF) Makefile,)
-$(KEYS)/cts: FORCE | $(BUILD)/3_place.odb
+$(KEYS)/cts: FORCE | $(BUILD)/3_place.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(CTS_INPUTS),)
-$(KEYS)/global_route: FORCE | $(BUILD)/4_cts.odb
+$(KEYS)/global_route: FORCE | $(BUILD)/4_cts.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(GLOBAL_ROUTE_INPUTS),)
-$(KEYS)/route: FORCE | $(BUILD)/5_1_grt.odb
+$(KEYS)/route: FORCE | $(BUILD)/5_1_grt.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ROUTE_INPUTS),)
-$(KEYS)/eco: FORCE | $(BUILD)/5_route.odb
+$(KEYS)/eco: FORCE | $(BUILD)/5_route.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ECO_INPUTS),)
-$(KEYS)/final: FORCE | $(BUILD)/5_2_eco.odb
+$(KEYS)/final: FORCE | $(BUILD)/5_2_eco.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(FINAL_INPUTS),)
-$(KEYS)/final_timing: FORCE | $(BUILD)/6_final.odb
+$(KEYS)/final_timing: FORCE | $(BUILD)/6_final.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corner_timing.tcl $(STAGE_SCRIPTS),)
 $(KEYS)/gds: FORCE | $(BUILD)/6_final.odb
 	$(call update_key,$(GDS_INPUTS),)
