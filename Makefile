@@ -135,23 +135,32 @@ $(KEYS)/gds: FORCE | $(BUILD)/6_final.odb
 	$(call update_key,$(GDS_INPUTS),)
 
 # LIBRARY
+# Run-time copies are replaced only when their content changes, so that a
+# new Makefile alone never makes them newer than the stages that read them.
+define replace_if_changed
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # The SRAM's Liberty without the 0.04 ns transition limit of its address and
 # mask pins; the SDC limits them instead.
 $(SRAM_LIB): $(KEYS)/sram_lib
 	@mkdir -p $(dir $@)
-	sed '/max_transition *: *0\.04 *;/d' $(SHIPPED_SRAM_LIB) > $@
+	sed '/max_transition *: *0\.04 *;/d' $(SHIPPED_SRAM_LIB) > $@.new
+	$(replace_if_changed)
 
 # The fast corner reads the same view under another library name, since a
 # second library of one name is dropped.
 $(SRAM_FAST_LIB): $(SRAM_LIB)
-	sed '1s/^library (\([A-Za-z0-9_]*\)_lib)/library (\1_fast_lib)/' $< > $@
+	sed '1s/^library (\([A-Za-z0-9_]*\)_lib)/library (\1_fast_lib)/' $< > $@.new
+	$(replace_if_changed)
 
 # The SRAM's LEF with a gate area on each input, so that antenna rules
 # protect them. The flow gives the database's view the same figure.
 $(SRAM_LEF): $(KEYS)/sram_views
 	@mkdir -p $(dir $@)
 	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{print; if (pin) print "      ANTENNAGATEAREA 0.06 ;"; next} \
-	  /^ *END /{pin=0} {print}' $(SHIPPED_SRAM_LEF) > $@
+	  /^ *END /{pin=0} {print}' $(SHIPPED_SRAM_LEF) > $@.new
+	$(replace_if_changed)
 
 # STAGES
 $(BUILD)/1_synth.v: $(KEYS)/synth
