@@ -48,7 +48,7 @@ GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
   flow/macros.tcl scripts/check_floorplan.tcl
 
-.PHONY: all ci ci-function ci-flow signoff clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
+.PHONY: all ci ci-function ci-flow signoff views clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
   eco final final_timing gds early clean FORCE
 all: synth floorplan global_place place timing check images cts global_route route eco final final_timing gds
 
@@ -237,6 +237,23 @@ $(REPORTS)/4_cts.png $(REPORTS)/6_final.png: $(KEYS)/route_images
 
 $(REPORTS)/%.png: $(KEYS)/images
 	STAGE=$* IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
+
+# VIEWS
+# The abstract and a timing model for each corner, every corner in a session
+# of its own and never on estimated parasitics.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/rxeq.lef $(foreach corner,slow fast typical,$(VIEWS)/rxeq_$(corner).lib)
+
+$(KEYS)/views: FORCE | $(BUILD)/6_final.odb $(SRAM_FAST_LIB)
+	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef flow/views.tcl $(STAGE_SCRIPTS),)
+
+$(VIEWS)/rxeq.lef: $(KEYS)/views
+	@mkdir -p $(VIEWS)
+	VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+
+$(VIEWS)/rxeq_%.lib: $(KEYS)/views
+	@mkdir -p $(VIEWS)
+	VIEW=$* ESTIMATE=0 $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run, and then the project's own checks,
