@@ -498,14 +498,23 @@ met1 rails follow the rows. Straps of 1.6 um on a 40 um pitch run on met4
 the macros and join their met4 supply rings (vccd1 and vssd1). Signals route
 on met1 to met5. The supplies are fed at the met5 straps' ends on the L's outer
 edges, and IR drop is judged with those feed points. Each macro is taken at 6
-mW in total at the workload, so the power setting adds 6 mW less the macro's
-own Liberty power; the figure is an estimate from a typical-only view.
+mW in total at the workload. The sign-off's power analysis already counts
+2.921 mW for each macro there: 2.877 mW of clock-pin energy (9.59 pJ on each
+edge of clk0 and clk1, four edges per cycle), 0.03 to 0.04 mW of switching on
+the read data outputs and 0.01 mW of leakage. The power setting therefore adds
+6 - 2.921 = 3.079 mW to each macro, which puts the eight at 48.0 mW together.
+The figures come from the sign-off's power check on a copy of the run 005
+database and rest on the macro's typical view alone.
 
 Clock tree and skew schedule
 ----------------------------
 
 One core_clk tree starts at the south-edge pin and is rooted near the L's
-centroid, about (1.0 mm, 1.0 mm), so that it reaches both arms evenly. Flops
+centroid, about (1.0 mm, 1.0 mm), so that it reaches both arms evenly. A
+buf_16 at the pin drives the wire up to the root. The register tree's root
+sits at the registers' centre, (1.29 mm, 1.28 mm), which is 0.3 mm north
+east of the L's area centroid (1.08 mm, 1.08 mm), because the lanes' logic
+gathers at the inner corner (run 007). Flops
 outside the skew schedule see at most 3.5 ns of insertion delay, to match the
 deframer, and 0.7 ns of skew. axi_clk branches off through its gate in the
 clock unit and is forwarded on axi_clk_out. afe_clk has its own small tree
@@ -520,13 +529,34 @@ time and 50 ps is no later than the earliest derated arrival at its macro's
 clock pin. Equal arrivals are not enough, because OCV alone can separate two
 3.5 ns clock paths by 0.2 ns.
 
+The check removes the pessimism of the path that both clocks share, since
+OCV cannot separate a clock from itself. The tree is built to meet the
+rule. The capture flops of each macro port hang on a group buffer of
+their own, at the level of the tree's leaves, and the macro's clock pin
+follows through a lag buffer beside it. We aim the lag at 0.40 ns at ss,
+which is one clkbuf_4 with its wire to the pin. At ff the same buffer gives
+0.07 to 0.22 ns, against a need of the capture flop's hold time, 50 ps and
+the OCV of the unshared part. The tightest margin in run 007 is +0.018 ns at
+ff and +0.275 ns at ss. The read path pays the lag out of the
+3.3 ns of slack it had at ss on the run 005 database, and the address and
+data pins pay it in hold buffers at ff.
+
 A skew offset moves a macro clock pin (clk0 or clk1) together with the
 capture flops of that port, by at most 2.0 ns either way. Offsets are chosen
 only from placed paths that need them (write-back and address setup), each
 with its hold cost at the fast corner, because every offset adds hold
 buffers on the macro's address and data pins. Flops that share an offset sit
 together in their scan chain. The schedule is one table that drives the clock
-tree script.
+tree script: flow/skew_schedule.csv gives each group (a macro's port or
+ports and their capture flops), the group's offset from the mean arrival of
+the unscheduled flops and the macro pins' lag behind the group, both at ss.
+The first schedule has twelve groups, all at offset 0, because no placed path
+needs one: the read stage had 3.3 ns of slack at ss and the address and
+write-data pins about 10 ns on the run 005 database, and after routing every
+served path keeps at least 3.57 ns of setup slack (run 007). The tree script trims each
+group buffer's size towards its offset and each lag buffer's size towards its
+lag, and the schedule check reports intended against achieved arrivals at both
+corners with the slack of each served path.
 
 Budgets
 -------
@@ -567,3 +597,13 @@ Budgets
    * - utilization
      - 45% over the L at the floorplan
      - floorplan check script
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 005eda7, the last change under rtl/. The first
+full pass through routing and sign-off (run 007) called for no RTL change.
+Its open register match against the RTL comes from synthesis, which merges
+equal registers across the lanes, and is on the pending list. The bench with
+coverage runs in CI from here on. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.

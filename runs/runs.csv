@@ -10,3 +10,10 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,5_2_eco,,,,,,0,,"54 hold buffers and a reset delay cell at ff with global-route parasitics; 110 nets rerouted clean"
 005,6_final,func,0.427,0.000,0.000,,0,2280897,"one corner a session on extracted parasitics: ss setup +0.427, ss hold +0.003, ff hold -0.000"
 005,6_final,shift,1.379,0.000,-0.039,,0,2280897,"ff; core_rst_n (a clocked input in shift) to regs.st_frames clears; ss not reported in time"
+006,4_cts,func,0.536,0.000,0.044,,,,"plain-buffer tree with leaf pass and skew schedule, placement parasitics; ungated registers 3.05 to 3.57 ns at ss; hold repaired at ff alone with 215 cells"
+007,5_1_grt,func,0.453,0.000,,0,,,"make signoff from a clean checkout; no overflow, 23.94% usage, 16 antenna nets"
+007,5_route,,,,,0,0,,"66 min on 8 threads, three antenna rounds: 198, 35, 9, 5 nets"
+007,5_2_eco,,,,-0.022,,0,,"48 hold cells at ff, 96 nets rerouted; 6 antenna nets"
+007,6_final,func,0.316,0.000,0.022,,0,686096,"sign-off, extracted, one corner a session: ss setup +0.316, ff hold +0.026, ss hold +0.022; 201 hold cells 0.29%"
+007,6_final,shift,9.050,0.000,0.022,,0,686096,"sign-off at 40 ns; ff hold +0.038"
+007,signoff,,,,,,0,,"DRC 0, LVS clean, IR 0.39%, 128.7 mW; open: antenna (6 nets), electrical, clocks (856.5 ps slew at tt), rtl (register match); insertion 4.002 ns and skew 0.749 ns at ss"
