@@ -201,5 +201,8 @@ second, 2 h 53 min in all, of which about 50 minutes were the sign-off run
 Unchecked
 ---------
 
-- The rebuilt views (abstract LEF, timing models) were not part of this run;
-  ``make views`` was added after it.
+- The hand-off views (abstract LEF, timing models) were not part of this
+  run, since ``make views`` was added after it. ``flow/views.tcl`` was run on
+  this run's final database afterwards: the SPEF loaded without a warning,
+  and the LEF (32 kB) and the ss, ff and tt models (115 kB each) were
+  written. Nothing compares them with the layout yet.
