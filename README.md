@@ -79,8 +79,8 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database. On this machine
-(15 cores; the flow pinned at 4 threads) it took 14.2 minutes from a clean
-clone.
+(15 cores; the flow pinned at 4 threads) it took 14.2 and 18.2 minutes in two
+clean-clone runs, the second beside other jobs.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq,
 runs `signoff run signoff/rxeq.toml`, and then the project checks (floorplan,
