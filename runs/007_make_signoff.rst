@@ -73,7 +73,16 @@ still described the run 005 database.
 Apart from those rows, lock, design, bench, size, coverage, structure,
 crossings, equiv, mutants, placement, grid, gatesim, parasitics, slack,
 macros, corners, constrained, exceptions, sdc, power, routing, ir, drc, lvs,
-goals and faults passed. The stale rows are now removed. The real misses:
+goals and faults passed. The stale rows are now removed. A second
+``signoff run --record`` on the same database and build, with the renewed
+pending list, took 64 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rxeq (not signed off): 26 passed; open: rtl, antenna, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, record
+
+Its 14 main figures are in ``runs/signoff.csv``. The real misses:
 
 .. code-block:: text
 

@@ -16,9 +16,10 @@ The block is **not signed off**. One `make signoff` from a clean checkout
 LVS, IR drop, crossings, equivalence and the netlist benches pass; antennas
 (6 nets), slew and capacitance at ss, port buffers, clock-pin slew at
 typical and the register match against the RTL do not, and each stands in
-`signoff/pending`. The run's verdict was SIGNOFF FAIL, every failed check
-failing only on a stale row of the pending list, which described the
-previous database; the list now names the real misses alone.
+`signoff/pending`. A second sign-off run on the same database with the
+renewed pending list gave `SIGNOFF OPEN`: 26 checks passed, and rtl,
+antenna, clocks and electrical are open. Its figures are recorded in
+runs/signoff.csv.
 
 ## Targets and results
 
