@@ -44,15 +44,16 @@ CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/clocks.tc
 GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
 REPAIR_INPUTS := $(BUILD)/5_route.odb flow/eco_repair.tcl $(STAGE_SCRIPTS)
-ECO_INPUTS := $(BUILD)/5_2_repair.odb flow/eco.tcl flow/eco_repair.tcl $(STAGE_SCRIPTS)
+ELECTRICAL_INPUTS := $(BUILD)/5_2_repair.odb flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
+ECO_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco.tcl flow/eco_repair.tcl $(STAGE_SCRIPTS)
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
   flow/macros.tcl scripts/check_floorplan.tcl
 
 .PHONY: all ci ci-function ci-flow repair signoff views views-update check-views clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
-  eco final final_timing gds early clean FORCE
-all: synth floorplan global_place place timing check images cts global_route route repair eco final final_timing gds
+  electrical eco final final_timing gds early clean FORCE
+all: synth floorplan global_place place timing check images cts global_route route repair electrical eco final final_timing gds
 
 ci: ci-function ci-flow
 
@@ -88,6 +89,7 @@ cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 repair: $(BUILD)/5_2_repair.odb
+electrical: $(BUILD)/5_3_electrical.odb
 eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -130,7 +132,9 @@ $(KEYS)/route: FORCE | $(BUILD)/5_1_grt.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ROUTE_INPUTS),)
 $(KEYS)/repair: FORCE | $(BUILD)/5_route.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(REPAIR_INPUTS),)
-$(KEYS)/eco: FORCE | $(BUILD)/5_2_repair.odb $(SRAM_FAST_LIB)
+$(KEYS)/electrical: FORCE | $(BUILD)/5_2_repair.odb $(SRAM_FAST_LIB)
+	$(call update_key,$(ELECTRICAL_INPUTS),)
+$(KEYS)/eco: FORCE | $(BUILD)/5_3_electrical.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ECO_INPUTS),)
 $(KEYS)/final: FORCE | $(BUILD)/5_2_eco.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(FINAL_INPUTS),)
@@ -214,10 +218,22 @@ $(BUILD)/5_2_repair.odb: $(KEYS)/repair $(SRAM_LEF)
 	REPAIR_STEP=check /usr/bin/time -f "time repair check %e s" $(OPENROAD) flow/eco_repair.tcl 2>&1 \
 	  | tee $(LOGS)/5_2_repair_check.log
 
-# Hold misses left after the repair are repaired at ff on extracted
+# A second repair at ss reads the repaired database with its own extraction
+# (made by the rule above), where the nets that the first repair added have
+# their wires; it also takes the builder's delay chain off the forwarded
+# clock and buffers the gates that the antenna rounds left.
+$(BUILD)/5_3_electrical.odb: $(KEYS)/electrical $(SRAM_LEF)
+	ELECTRICAL_STEP=repair /usr/bin/time -f "time electrical %e s" $(ROUTE_OPENROAD) flow/eco_electrical.tcl 2>&1 \
+	  | tee $(LOGS)/5_3_electrical.log
+	REPAIR_STEP=extract STAGE=5_3_electrical CORNER=slow /usr/bin/time -f "time electrical extract %e s" \
+	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/5_3_electrical_extract.log
+	ELECTRICAL_STEP=check /usr/bin/time -f "time electrical check %e s" $(OPENROAD) flow/eco_electrical.tcl 2>&1 \
+	  | tee $(LOGS)/5_3_electrical_check.log
+
+# Hold misses left after the repairs are repaired at ff on extracted
 # parasitics.
 $(BUILD)/5_2_eco.odb: $(KEYS)/eco
-	REPAIR_STEP=extract STAGE=5_2_repair CORNER=fast /usr/bin/time -f "time eco extract %e s" $(OPENROAD) \
+	REPAIR_STEP=extract STAGE=5_3_electrical CORNER=fast /usr/bin/time -f "time eco extract %e s" $(OPENROAD) \
 	  flow/eco_repair.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
 	/usr/bin/time -f "time eco %e s" $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 
