@@ -45,7 +45,8 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/clocks.tcl $(STAGE
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
 REPAIR_INPUTS := $(BUILD)/5_route.odb flow/eco_repair.tcl $(STAGE_SCRIPTS)
 ELECTRICAL_INPUTS := $(BUILD)/5_2_repair.odb flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
-ECO_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco.tcl flow/eco_repair.tcl $(STAGE_SCRIPTS)
+ECO_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl \
+  $(STAGE_SCRIPTS)
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/eco_repair.tcl
+source $flow_dir/eco_electrical.tcl
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_electrical"}]
 
 # DESIGN
@@ -25,26 +25,14 @@ puts $out [format "before: fast hold %.3f, hold tns %.3f" [worst_slack -min] [to
 
 if {[worst_slack -min] < $hold_margin} {
   # HOLD REPAIR
-  # The router stopped on the trunk nets after the incremental global route
-  # (DRT-0206, pins not visited by their guides, run 008), with and without
-  # their double rule, though the repair stage before had rerouted around
-  # them cleanly. They lose their wires and are routed again as default nets.
-  set trunk {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    lappend trunk $net
-  }
+  set trunk [release_trunk_nets]
   remove_fillers
   take_snapshot
   global_route -start_incremental
   repair_hold
   legalize_changes
   puts $out "new cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
-  foreach net $trunk {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+  unroute_nets $trunk
   puts $out "trunk nets rerouted [llength $trunk]"
   global_route -end_incremental
 

@@ -82,7 +82,33 @@ proc buffer_antenna_pins {pins} {
   return $lines
 }
 
+# TRUNK
+# The router stops on the trunk nets after a later incremental global route
+# (DRT-0206, pins not visited by their guides: run 008's hold ECO, and this
+# stage's first try), with and without their double rule, though the repair
+# stage had rerouted around them cleanly. They lose the rule and their wires
+# and are routed again as default nets.
+proc release_trunk_nets {} {
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    lappend trunk $net
+  }
+  return $trunk
+}
+
+proc unroute_nets {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
 # STEPS
+# The hold ECO sources this file for its procedures alone.
+if {![info exists ::env(ELECTRICAL_STEP)]} return
+
 switch -- $::env(ELECTRICAL_STEP) {
   repair {
     # DESIGN
@@ -92,6 +118,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     file rename -force $reports/5_2_repair_before_electrical.txt $reports/${stage}_before_electrical.txt
     set antenna_report $reports/${stage}_antennas_before.txt
     puts $out "antenna nets before [check_antennas -report_file $antenna_report]"
+    set trunk [release_trunk_nets]
     remove_fillers
     take_snapshot
     set start [clock seconds]
@@ -111,6 +138,8 @@ switch -- $::env(ELECTRICAL_STEP) {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
     legalize_changes
     puts $out "new cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
+    unroute_nets $trunk
+    puts $out "trunk nets rerouted [llength $trunk]"
     global_route -end_incremental
     puts "time repair [expr {[clock seconds] - $start}] s"
 
