@@ -82,6 +82,77 @@ proc buffer_antenna_pins {pins} {
   return $lines
 }
 
+# TARGETED REPAIR
+# The nets named in a violators report (slew and capacitance sections) and
+# in an antenna report.
+set repeater_length 800                  ;# um, longest wire a repeater drives
+
+proc electrical_targets {electrical_report antenna_report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach line [split [exec cat $electrical_report] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {$net ne "NULL"} { dict set names [$net getName] 1 }
+  }
+  foreach line [split [exec cat $antenna_report] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { dict set names $name 1 }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "electrical targets: net $name not found" }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc remove_net_diodes {nets} {
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $::diode_cell} continue
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets that are not in the snapshot.
+proc new_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $::nets_before [$net getName]]} { lappend nets $net }
+  }
+  return $nets
+}
+
+# repair_design on the given nets alone: every other net is held by
+# dont_touch while it runs.
+proc repair_nets {nets options} {
+  set keep {}
+  foreach net $nets { dict set keep [$net getName] 1 }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $keep [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design {*}$options
+  foreach net $held { $net setDoNotTouch 0 }
+}
+
+proc report_target_nets {nets} {
+  set lines {}
+  foreach net $nets {
+    if {[catch {$net getName} name]} continue
+    lappend lines "repaired net $name: [llength [$net getITerms]] pins"
+  }
+  return $lines
+}
+
 # TRUNK
 # The router stops on the trunk nets after a later incremental global route
 # (DRT-0206, pins not visited by their guides: run 008's hold ECO, and this
@@ -131,11 +202,21 @@ switch -- $::env(ELECTRICAL_STEP) {
     foreach line [buffer_antenna_pins [violating_antenna_pins $antenna_report]] { puts $out "antenna: $line" }
 
     # REPAIR
-    # The nets that the first repair left over its limits have their wires
-    # in this extraction. The margins keep room for the wires of the few
-    # nets that this repair adds.
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+    # Only the nets over a limit in this extraction, and those of the gates
+    # over the antenna rule, are repaired; the rest stay as routed. Their
+    # diodes go first (a diode is load, and the antenna rounds place new ones
+    # where still needed). Drivers are sized on the extracted wires, then
+    # every net of the set and each net that this adds is repaired again on
+    # estimated wires with a length limit, since a new net has no extracted
+    # wire and a long one needs repeaters, not a larger driver (run 009's
+    # first try left clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast
+    # net at 1.9 ns behind a buf_6).
+    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
+    puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
+    repair_nets $targets {-slew_margin 20 -cap_margin 20}
+    estimate_parasitics -placement
+    repair_nets [concat $targets [new_nets]] [list -slew_margin 30 -cap_margin 30 -max_wire_length $repeater_length]
+    foreach line [report_target_nets $targets] { puts $out $line }
     legalize_changes
     puts $out "new cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
     unroute_nets $trunk
