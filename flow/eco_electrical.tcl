@@ -189,6 +189,15 @@ switch -- $::env(ELECTRICAL_STEP) {
     file rename -force $reports/5_2_repair_before_electrical.txt $reports/${stage}_before_electrical.txt
     set antenna_report $reports/${stage}_antennas_before.txt
     puts $out "antenna nets before [check_antennas -report_file $antenna_report]"
+
+    # Only the nets over a limit in this extraction, and those of the gates
+    # over the antenna rule, are repaired; the rest stay as routed. Their
+    # diodes go first (a diode is load, and the antenna rounds place new ones
+    # where still needed), before the incremental global route starts: the
+    # antenna repair crashed on diodes removed inside it (run 009, second
+    # try). The nets lose their wires below.
+    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
+    puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
     set trunk [release_trunk_nets]
     remove_fillers
     take_snapshot
@@ -202,17 +211,11 @@ switch -- $::env(ELECTRICAL_STEP) {
     foreach line [buffer_antenna_pins [violating_antenna_pins $antenna_report]] { puts $out "antenna: $line" }
 
     # REPAIR
-    # Only the nets over a limit in this extraction, and those of the gates
-    # over the antenna rule, are repaired; the rest stay as routed. Their
-    # diodes go first (a diode is load, and the antenna rounds place new ones
-    # where still needed). Drivers are sized on the extracted wires, then
-    # every net of the set and each net that this adds is repaired again on
-    # estimated wires with a length limit, since a new net has no extracted
+    # Drivers are sized on the extracted wires, then every net of the set
+    # and each net that this adds is repaired again on estimated wires with a length limit, since a new net has no extracted
     # wire and a long one needs repeaters, not a larger driver (run 009's
     # first try left clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast
     # net at 1.9 ns behind a buf_6).
-    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
-    puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
     repair_nets $targets {-slew_margin 20 -cap_margin 20}
     estimate_parasitics -placement
     repair_nets [concat $targets [new_nets]] [list -slew_margin 30 -cap_margin 30 -max_wire_length $repeater_length]
@@ -220,6 +223,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     legalize_changes
     puts $out "new cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
     unroute_nets $trunk
+    unroute_nets $targets
     puts $out "trunk nets rerouted [llength $trunk]"
     global_route -end_incremental
     puts "time repair [expr {[clock seconds] - $start}] s"
