@@ -226,6 +226,8 @@ $(BUILD)/5_2_repair.odb: $(KEYS)/repair $(SRAM_LEF)
 $(BUILD)/5_3_electrical.odb: $(KEYS)/electrical $(SRAM_LEF)
 	ELECTRICAL_STEP=repair /usr/bin/time -f "time electrical %e s" $(ROUTE_OPENROAD) flow/eco_electrical.tcl 2>&1 \
 	  | tee $(LOGS)/5_3_electrical.log
+	ELECTRICAL_STEP=antennas /usr/bin/time -f "time electrical antennas %e s" $(ROUTE_OPENROAD) flow/eco_electrical.tcl \
+	  2>&1 | tee $(LOGS)/5_3_electrical_antennas.log
 	REPAIR_STEP=extract STAGE=5_3_electrical CORNER=slow /usr/bin/time -f "time electrical extract %e s" \
 	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/5_3_electrical_extract.log
 	ELECTRICAL_STEP=check /usr/bin/time -f "time electrical check %e s" $(OPENROAD) flow/eco_electrical.tcl 2>&1 \

@@ -190,20 +190,22 @@ switch -- $::env(ELECTRICAL_STEP) {
     set antenna_report $reports/${stage}_antennas_before.txt
     puts $out "antenna nets before [check_antennas -report_file $antenna_report]"
 
-    # Only the nets over a limit in this extraction, and those of the gates
-    # over the antenna rule, are repaired; the rest stay as routed. Their
-    # diodes go first (a diode is load, and the antenna rounds place new ones
-    # where still needed), before the incremental global route starts: the
-    # antenna repair crashed on diodes removed inside it (run 009, second
-    # try). The nets lose their wires below.
-    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
-    puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
     set trunk [release_trunk_nets]
     remove_fillers
     take_snapshot
     set start [clock seconds]
     free_test_ports
     global_route -start_incremental
+
+    # TARGETS
+    # Only the nets over a limit in this extraction, and those of the gates
+    # over the antenna rule, are repaired; the rest stay as routed. Their
+    # diodes go first (a diode is load, and the antenna rounds place new ones
+    # where still needed). Diodes removed before the incremental global
+    # route left their nets without guides for the router (DRT-0222, run 009,
+    # third try).
+    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
+    puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
 
     # EDITS
     set removed [remove_forwarded_clock_delay axi_clk_out]
@@ -212,8 +214,8 @@ switch -- $::env(ELECTRICAL_STEP) {
 
     # REPAIR
     # Drivers are sized on the extracted wires, then every net of the set
-    # and each net that this adds is repaired again on estimated wires with a length limit, since a new net has no extracted
-    # wire and a long one needs repeaters, not a larger driver (run 009's
+    # and each net that this adds is repaired again on estimated wires with
+    # a length limit, since a new net has no extracted wire and a long one needs repeaters, not a larger driver (run 009's
     # first try left clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast
     # net at 1.9 ns behind a buf_6).
     repair_nets $targets {-slew_margin 20 -cap_margin 20}
@@ -223,7 +225,6 @@ switch -- $::env(ELECTRICAL_STEP) {
     legalize_changes
     puts $out "new cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
     unroute_nets $trunk
-    unroute_nets $targets
     puts $out "trunk nets rerouted [llength $trunk]"
     global_route -end_incremental
     puts "time repair [expr {[clock seconds] - $start}] s"
@@ -233,7 +234,18 @@ switch -- $::env(ELECTRICAL_STEP) {
     detailed_route {*}$route_args
     puts "time detailed_route [expr {[clock seconds] - $start}] s"
 
+    close $out
+    write_db $build_dir/${stage}_routed.odb
+  }
+  antennas {
     # ANTENNAS
+    # In a session of their own: inside the repair's session the antenna
+    # repair crashed on the diodes removed there (run 009, second try).
+    read_libraries
+    read_db $build_dir/${stage}_routed.odb
+    set out [open $reports/${stage}.txt a]
+    set start [clock seconds]
+    set route_args [list -output_drc $reports/${stage}_drc.rpt -verbose 1]
     repair_antenna_rounds 3 $route_args
     puts "time antennas [expr {[clock seconds] - $start}] s"
     puts $out "antenna nets [check_antennas -report_file $reports/${stage}_antennas.txt]"
