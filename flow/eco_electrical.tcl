@@ -120,6 +120,29 @@ proc remove_net_diodes {nets} {
   return $count
 }
 
+# The antenna repair names a new diode ANTENNA_<n> from the first free n up,
+# and crashes once a name is taken (dbInst::create returns none; run 009,
+# second and third tries, after diodes were removed from the middle of the
+# range). The diodes above the count are renamed into the gaps, so that the
+# names run from 1 without a gap.
+proc compact_diode_names {} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} { dict set taken $index $inst }
+  }
+  set count [dict size $taken]
+  set gaps {}
+  for {set index 1} {$index <= $count} {incr index} {
+    if {![dict exists $taken $index]} { lappend gaps $index }
+  }
+  set movers [lsort -integer -decreasing [lmap index [dict keys $taken] { expr {$index > $count ? $index : [continue]} }]]
+  foreach gap $gaps mover $movers {
+    if {![[dict get $taken $mover] rename ANTENNA_$gap]} { error "diode names: ANTENNA_$mover not renamed" }
+  }
+  return [llength $gaps]
+}
+
 # Nets that are not in the snapshot.
 proc new_nets {} {
   set nets {}
@@ -244,6 +267,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     read_libraries
     read_db $build_dir/${stage}_routed.odb
     set out [open $reports/${stage}.txt a]
+    puts $out "diodes renamed [compact_diode_names]"
     set start [clock seconds]
     set route_args [list -output_drc $reports/${stage}_drc.rpt -verbose 1]
     repair_antenna_rounds 3 $route_args
