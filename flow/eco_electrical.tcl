@@ -122,7 +122,7 @@ proc remove_net_diodes {nets} {
 
 # The antenna repair names a new diode ANTENNA_<n> from the first free n up,
 # and crashes once a name is taken (dbInst::create returns none; run 009,
-# second and third tries, after diodes were removed from the middle of the
+# third and fifth tries, after diodes were removed from the middle of the
 # range). The diodes above the count are renamed into the gaps, so that the
 # names run from 1 without a gap.
 proc compact_diode_names {} {
@@ -179,7 +179,7 @@ proc report_target_nets {nets} {
 # TRUNK
 # The router stops on the trunk nets after a later incremental global route
 # (DRT-0206, pins not visited by their guides: run 008's hold ECO, and this
-# stage's first try), with and without their double rule, though the repair
+# stage's first try in run 009), with and without their double rule, though the repair
 # stage had rerouted around them cleanly. They lose the rule and their wires
 # and are routed again as default nets.
 proc release_trunk_nets {} {
@@ -226,7 +226,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     # diodes go first (a diode is load, and the antenna rounds place new ones
     # where still needed). Diodes removed before the incremental global
     # route left their nets without guides for the router (DRT-0222, run 009,
-    # third try).
+    # fourth try).
     set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
     puts $out "nets to repair [llength $targets], diodes removed [remove_net_diodes $targets]"
 
@@ -238,9 +238,10 @@ switch -- $::env(ELECTRICAL_STEP) {
     # REPAIR
     # Drivers are sized on the extracted wires, then every net of the set
     # and each net that this adds is repaired again on estimated wires with
-    # a length limit, since a new net has no extracted wire and a long one needs repeaters, not a larger driver (run 009's
-    # first try left clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast
-    # net at 1.9 ns behind a buf_6).
+    # a length limit, since a new net has no extracted wire and a long one
+    # needs repeaters, not a larger driver (run 009's second try left
+    # clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast net at 1.9 ns
+    # behind a buf_6).
     repair_nets $targets {-slew_margin 20 -cap_margin 20}
     estimate_parasitics -placement
     repair_nets [concat $targets [new_nets]] [list -slew_margin 30 -cap_margin 30 -max_wire_length $repeater_length]
@@ -262,8 +263,10 @@ switch -- $::env(ELECTRICAL_STEP) {
   }
   antennas {
     # ANTENNAS
-    # In a session of their own: inside the repair's session the antenna
-    # repair crashed on the diodes removed there (run 009, second try).
+    # In a session of their own, on the routed database written above. They
+    # were moved here while a crash of the antenna repair in the repair's
+    # session (run 009, third try) was unexplained; it came back here in the
+    # fifth try, and its cause was a diode name (compact_diode_names).
     read_libraries
     read_db $build_dir/${stage}_routed.odb
     set out [open $reports/${stage}.txt a]
