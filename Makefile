@@ -45,7 +45,9 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/clocks.tcl $(STAGE
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
 REPAIR_INPUTS := $(BUILD)/5_route.odb flow/eco_repair.tcl $(STAGE_SCRIPTS)
 ELECTRICAL_INPUTS := $(BUILD)/5_2_repair.odb flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
-ECO_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl \
+SETUP_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco_setup.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl \
+  $(STAGE_SCRIPTS)
+ECO_INPUTS := $(BUILD)/5_4_setup.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl \
   $(STAGE_SCRIPTS)
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
@@ -53,8 +55,8 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flo
   flow/macros.tcl scripts/check_floorplan.tcl
 
 .PHONY: all ci ci-function ci-flow repair signoff views views-update check-views clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
-  electrical eco final final_timing gds early clean FORCE
-all: synth floorplan global_place place timing check images cts global_route route repair electrical eco final final_timing gds
+  electrical setup eco final final_timing gds early clean FORCE
+all: synth floorplan global_place place timing check images cts global_route route repair electrical setup eco final final_timing gds
 
 ci: ci-function ci-flow
 
@@ -91,6 +93,7 @@ global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 repair: $(BUILD)/5_2_repair.odb
 electrical: $(BUILD)/5_3_electrical.odb
+setup: $(BUILD)/5_4_setup.odb
 eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -135,7 +138,9 @@ $(KEYS)/repair: FORCE | $(BUILD)/5_route.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(REPAIR_INPUTS),)
 $(KEYS)/electrical: FORCE | $(BUILD)/5_2_repair.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ELECTRICAL_INPUTS),)
-$(KEYS)/eco: FORCE | $(BUILD)/5_3_electrical.odb $(SRAM_FAST_LIB)
+$(KEYS)/setup: FORCE | $(BUILD)/5_3_electrical.odb $(SRAM_FAST_LIB)
+	$(call update_key,$(SETUP_INPUTS),)
+$(KEYS)/eco: FORCE | $(BUILD)/5_4_setup.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(ECO_INPUTS),)
 $(KEYS)/final: FORCE | $(BUILD)/5_2_eco.odb $(SRAM_FAST_LIB)
 	$(call update_key,$(FINAL_INPUTS),)
@@ -233,10 +238,20 @@ $(BUILD)/5_3_electrical.odb: $(KEYS)/electrical $(SRAM_LEF)
 	ELECTRICAL_STEP=check /usr/bin/time -f "time electrical check %e s" $(OPENROAD) flow/eco_electrical.tcl 2>&1 \
 	  | tee $(LOGS)/5_3_electrical_check.log
 
+# Setup at ss on the electrical stage's own extraction (made by the rule
+# above), on the paths that fail there.
+$(BUILD)/5_4_setup.odb: $(KEYS)/setup $(SRAM_LEF)
+	SETUP_STEP=repair /usr/bin/time -f "time setup %e s" $(ROUTE_OPENROAD) flow/eco_setup.tcl 2>&1 \
+	  | tee $(LOGS)/5_4_setup.log
+	REPAIR_STEP=extract STAGE=5_4_setup CORNER=slow /usr/bin/time -f "time setup extract %e s" \
+	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/5_4_setup_extract.log
+	SETUP_STEP=check /usr/bin/time -f "time setup check %e s" $(OPENROAD) flow/eco_setup.tcl 2>&1 \
+	  | tee $(LOGS)/5_4_setup_check.log
+
 # Hold misses left after the repairs are repaired at ff on extracted
 # parasitics.
 $(BUILD)/5_2_eco.odb: $(KEYS)/eco
-	REPAIR_STEP=extract STAGE=5_3_electrical CORNER=fast /usr/bin/time -f "time eco extract %e s" $(OPENROAD) \
+	REPAIR_STEP=extract STAGE=5_4_setup CORNER=fast /usr/bin/time -f "time eco extract %e s" $(OPENROAD) \
 	  flow/eco_repair.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
 	/usr/bin/time -f "time eco %e s" $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 

@@ -1,6 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/eco_electrical.tcl
-set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_electrical"}]
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_4_setup"}]
 
 # DESIGN
 # Hold is repaired with the fast corner alone. With both corners loaded,

@@ -1,0 +1,72 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/eco_electrical.tcl
+set source_stage 5_3_electrical
+set stage 5_4_setup
+
+# SETUP AFTER THE ELECTRICAL REPAIR
+# The electrical stage repairs on estimated wires where a net is new, and
+# its repeaters are not timed on extracted wires. In run 009 it left one
+# setup miss at ss, -0.355 ns from scan_in[2] to the scan flop behind the
+# antenna buffer (two 800 um repeaters and the buffer where one wire had
+# been), and one pin at the slew limit. This stage reads the electrical
+# stage's database with its own extraction at ss, repairs the nets over a
+# limit and then setup on the failing paths, reroutes what changed and
+# repairs antennas. The func constraints keep scan_en and test_mode held, as
+# sign-off's func mode does.
+
+switch -- $::env(SETUP_STEP) {
+  repair {
+    # DESIGN
+    load_extracted $source_stage
+    set out [open $reports/${stage}.txt w]
+    puts $out [electrical_summary before]
+    file rename -force $reports/5_2_repair_before_electrical.txt $reports/${stage}_before_electrical.txt
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+      > $reports/${stage}_paths_before.txt
+    set antenna_report $reports/${stage}_antennas_before.txt
+    puts $out "antenna nets before [check_antennas -report_file $antenna_report]"
+    set trunk [release_trunk_nets]
+    remove_fillers
+    take_snapshot
+    set start [clock seconds]
+    global_route -start_incremental
+
+    # REPAIR
+    # The nets over a limit on their extracted wires, then setup.
+    set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
+    puts $out "nets to repair [llength $targets]"
+    repair_nets $targets {-slew_margin 20 -cap_margin 20}
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+    legalize_changes
+    puts $out "new cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
+    unroute_nets $trunk
+    global_route -end_incremental
+    puts "time repair [expr {[clock seconds] - $start}] s"
+
+    # DETAILED ROUTE
+    set route_args [list -output_drc $reports/${stage}_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    puts "time detailed_route [expr {[clock seconds] - $start}] s"
+
+    # ANTENNAS
+    # No diode was removed here, so the diode names have no gap.
+    repair_antenna_rounds 3 $route_args
+    puts "time antennas [expr {[clock seconds] - $start}] s"
+    puts $out "antenna nets [check_antennas -report_file $reports/${stage}_antennas.txt]"
+    close $out
+
+    check_supplies
+    write_db $build_dir/$stage.odb
+  }
+  check {
+    load_extracted $stage
+    set out [open $reports/${stage}.txt a]
+    puts $out [electrical_summary after]
+    file rename -force $reports/5_2_repair_after_electrical.txt $reports/${stage}_after_electrical.txt
+    puts $out [format "setup wns %.3f, tns %.3f" [worst_slack -max] [total_negative_slack -max]]
+    close $out
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+      > $reports/${stage}_paths_after.txt
+    exec cat $reports/${stage}.txt >@ stdout
+  }
+}
