@@ -31,6 +31,21 @@ switch -- $::env(SETUP_STEP) {
     set start [clock seconds]
     global_route -start_incremental
 
+    # REPEATERS
+    # In run 009 the electrical stage split the 3 mm scan_in[2] net to the
+    # head of scan chain 2 with two 800 um repeaters (wire1556, wire1557),
+    # and the path came out 0.47 ns slower than run 008's single wire, which
+    # had met setup by +0.413 ns with 63 diodes on it; with the diodes gone,
+    # one buf_16 drives the wire again. repair_timing did not take them out
+    # (it resized three cells and left -0.313 ns). A name that is not found
+    # stops the stage.
+    foreach name {wire1556 wire1557} {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} { error "setup stage: repeater $name not found" }
+      remove_chain_buffer $inst
+      puts $out "repeater $name removed"
+    }
+
     # REPAIR
     # The nets over a limit on their extracted wires, then setup.
     set targets [electrical_targets $reports/${stage}_before_electrical.txt $antenna_report]
