@@ -23,29 +23,42 @@ free_test_ports
 set out [open $reports/5_2_eco.txt w]
 puts $out [format "before: fast hold %.3f, hold tns %.3f" [worst_slack -min] [total_negative_slack -min]]
 
-if {[worst_slack -min] < $hold_margin} {
-  # HOLD REPAIR
-  set trunk [release_trunk_nets]
-  remove_fillers
-  take_snapshot
-  global_route -start_incremental
-  repair_hold
-  legalize_changes
-  puts $out "new cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
-  unroute_nets $trunk
-  puts $out "trunk nets rerouted [llength $trunk]"
-  global_route -end_incremental
+# The stage reroutes even with no hold miss, since it also carries the port
+# driver below.
+set trunk [release_trunk_nets]
+remove_fillers
+take_snapshot
+global_route -start_incremental
 
-  # DETAILED ROUTE
-  set route_args [list -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
-  set start [clock seconds]
-  detailed_route {*}$route_args
-  puts "time detailed_route [expr {[clock seconds] - $start}] s"
+# PORT DRIVER
+# The setup stage left one setup miss at ss, -0.131 ns from scan_in[2] to
+# the head of scan chain 2 (run 009), where the port buffer input75, a
+# buf_6, drives 1.1 mm of wire to the first repeater in 0.70 ns. The
+# setup stage's first try had sized it to buf_12 (0.28 ns). It is sized
+# here, where the wires are routed again anyway; the result is judged at ss
+# in the final timing and by sign-off. A missing cell stops the stage.
+set port_driver [$block findInst input75]
+if {$port_driver eq "NULL"} { error "hold ECO: port buffer input75 not found" }
+$port_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
+puts $out "input75 sized to buf_12"
 
-  # ANTENNAS
-  repair_antenna_rounds 3 $route_args
-  puts "time antennas [expr {[clock seconds] - $start}] s"
-}
+# HOLD REPAIR
+repair_hold
+legalize_changes
+puts $out "new cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
+unroute_nets $trunk
+puts $out "trunk nets rerouted [llength $trunk]"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_args [list -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+puts "time detailed_route [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+repair_antenna_rounds 3 $route_args
+puts "time antennas [expr {[clock seconds] - $start}] s"
 puts $out "antenna nets [check_antennas -report_file $reports/5_2_eco_antennas.txt]"
 close $out
 exec cat $reports/5_2_eco.txt >@ stdout
