@@ -27,3 +27,9 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,6_final,func,0.397,0.000,-0.016,,0,732498,"sign-off, extracted, one corner a session: ss setup +0.397, ff hold +0.025 at registers, -0.016 at s_axi_rdata[25]; 274 hold cells 0.37%"
 008,6_final,shift,8.923,0.000,0.025,,0,732498,"sign-off at 40 ns; ff hold +0.025"
 008,signoff,,,,,,0,,"DRC 0, LVS clean, IR 0.46%, 148.3 mW, clock-pin slew 134.1 ps at tt; rtl and clocks pass; open: antenna (2 nets), electrical (146 slew, 13 capacitance at ss), slack (output hold -0.016 ns at ff); insertion 4.189 ns and skew 1.216 ns at ss"
+009,5_3_electrical,func,-0.355,-0.355,-0.138,,0,,"stage's own ss extraction: slew 146 -> 1, capacitance 13 -> 0, antenna nets 2 -> 0; 18 nets repaired, 193 diodes removed, 23 axi_clk_out delay buffers removed"
+009,5_4_setup,func,-0.131,-0.131,-0.138,,0,,"ss extraction: two repeaters on scan_in[2] removed; slew 0, capacitance 0, antenna 0"
+009,5_2_eco,,,,-0.024,,0,,"ff hold -0.024 ns before; input75 sized to buf_12; 39 new cells, 80 nets rerouted; antenna 0"
+009,6_final,func,0.079,0.000,0.038,,0,731685,"sign-off, extracted, one corner a session: ss setup +0.079 (scan_in[2]), ff hold +0.038; flow's own ss extraction read -0.158 with a later port-budget reference"
+009,6_final,shift,8.923,0.000,0.038,,0,731685,"sign-off at 40 ns; ff hold +0.038"
+009,signoff,,,,,,0,,"SIGNOFF PASS, 31 passed: DRC 0, LVS clean, IR 0.46%, 148.1 mW, clock-pin slew 134.2 ps at tt, antenna 0, slew and capacitance 0 at every corner"

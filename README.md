@@ -9,63 +9,79 @@ Four MAC lanes, each with a coefficient RAM and a history RAM
 cycles of a 75 MHz core clock. The block is one flat L-shaped level, `rxeq`, in
 sky130hd, with an AXI4-Lite slave for control and coefficient read-back.
 
-<img src="doc/rxeq_layout.png" width="320" alt="Routed rxeq, run 008">
+<img src="doc/rxeq_layout.png" width="320" alt="Routed rxeq, run 009">
 
-The block is **not signed off**, and release 1.0 (section Release) is not
-signed off either. Run 008 rebuilt every stage from a clean checkout, with the
-clock tree sized from its loads, each lane's registers kept apart, buffers at
-every port and SRAM pin, and a repair stage on sign-off's extracted
-parasitics. Its sign-off run
-gave `SIGNOFF OPEN`: 28 checks passed, and antenna (2 nets), slack (one AXI
-output misses hold at ff by 0.016 ns) and electrical (slew and capacitance
-on 146 and 13 pins at ss) are open. A first run on the same database said
-`SIGNOFF FAIL` only because its pending list still held a row for clocks,
-which now passes. The figures are recorded in runs/signoff.csv.
+Sign-off passes: `signoff run signoff/rxeq.toml` gave **SIGNOFF PASS** (31
+checks passed; frozen, levels and record not applicable) on run 009's final
+database, in one `make signoff` at commit f6393d0. Two of the
+specification's own clock-tree targets are still missed and stand in
+`signoff/pending` (section Closed and open): the core_clk insertion and skew
+at ss, and the skew schedule's tolerance. So the block meets sign-off, but
+not every target of its specification, and release 1.0 (section Release) is
+not released with `signoff run --release`.
+
+Run 009 rebuilt the block from run 008's routed and repaired database with
+two new stages (a second electrical repair on the repaired database's own
+extraction, and a setup stage) and a hold ECO that also sizes one port
+buffer: antennas, slew and capacitance and the AXI output hold miss are
+closed, and axi_clk_out no longer runs behind 23 delay buffers.
 
 ## Targets and results
 
-Figures are from run 008 (commit f6bde00 for the database, 09dd47e for the sign-off) unless the Run column says otherwise.
+Figures are from run 009 (sign-off at commit f6393d0 on the final database built at c48dd15) unless the Run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (core cycles per symbol, four pairs) | at most 72 | 72; mean symbol interval 75.0 at 1.0 Mbaud | bench test=workload, run 008 |
-| Bit-exact decisions and coefficients against the model | all cases | 15 of 15 bench items pass on the RTL; the bench passes on the synthesized and final netlists (22 of 22) | run 008 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100%; the survivor (a GAMMA register bit) is invisible at 4 lanes | run 008 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches (CI runs it) | run 008 |
+| Throughput (core cycles per symbol, four pairs) | at most 72 | 72; mean symbol interval 75.0 at 1.0 Mbaud | bench test=workload, run 009 |
+| Bit-exact decisions and coefficients against the model | all cases | 15 of 15 bench items pass on the RTL; the bench passes on the synthesized and final netlists (22 of 22) | run 009 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100%; the survivor (a GAMMA register bit) is invisible at 4 lanes | run 009 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches (CI runs it) | run 009 |
 | Instances at first synthesis | nearest 40,000 with LANES 4 or 5 | 83,827 at 4 lanes, 97,986 at 5; LANES = 4 (88,920 cells now that each lane keeps its registers) | run 001, run 008 |
 | Starting utilization over the L | 45% | 45.03% at floorplan, outline fixed at RTL freeze (6,673,025 um2, goal at most 6,700,000) | run 008 |
 | 256-QAM convergence with dithered rounding | MSE at or below -38 dB | -40.2 to -43.2 dB on all pairs | run record "Model convergence run" |
-| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.397 ns func at ss (+1.530 tt, +2.027 ff); +8.923 ns shift at 40 ns | run 008, sign-off |
-| Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.167 ns ss and +0.025 ns ff at the registers; one AXI output -0.016 ns at ff (open); shift +0.025 ns ff | run 008, sign-off |
-| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | 4.189 ns at ss (mean 3.576 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007) | run 008, clock check |
-| Skew among unscheduled flops | 0.7 ns | 1.216 ns at ss, 0.445 ns at ff | run 008, clock check |
-| Scheduled offsets | within 2.0 ns | worst +0.740 ns (a lagged SRAM clock pin); 16 of 28 schedule arrivals more than 0.15 ns off their intended value at ss; every served path keeps positive slack | run 008, clock check |
-| Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.085 ns at ff, +0.360 ns at ss | run 008, clock check |
-| Clock-pin slew at typical (sign-off) | 150 ps | 134.1 ps, 0 of 8,573 pins over (run 007: 856.5 ps) | run 008, sign-off |
-| Hold-buffer area | under 8% of standard-cell area | 0.37% (274 cells, 2,743 um2 of 732,498 um2) | run 008 |
-| Routing | no overflow, no DRC | no overflow; 0 router violations; KLayout DRC 0 violations (density not checked); LVS clean with the SRAMs as black boxes | run 008 |
-| Antennas | none | 2 nets on met4 (ratios 15,228 against 14,806 and 10,101 against 8,199) | run 008, sign-off |
-| Slew and capacitance (Liberty, SDC 1.5 ns) | none over | 146 pins over slew and 13 over capacitance at ss (from 1,651 and 158 before the repair stage); port buffers pass | run 008, sign-off |
-| Register match against the RTL | match | passes: every register matched, 0 without a partner (run 007: 482) | run 008, sign-off |
-| Static IR drop | 3% per rail | 0.46% (8.3 mV) on the worse rail, fed at 96 strap ends a rail | run 008, sign-off |
-| Power at the workload | (reported) | 148.3 mW, of which 47.8 mW in the SRAMs and 35.8 mW in the clock (16.7 mW in run 007, before the leaves were cut to 16 flops on clkbuf_16) | run 008, sign-off |
+| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.079 ns func at ss (scan_in[2] to the head of scan chain 2; +1.308 tt, +1.864 ff); +8.923 ns shift at 40 ns | run 009, sign-off |
+| Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.169 ns ss, +0.038 ns ff; outputs +0.349 ns at ff (run 008: -0.016 ns on s_axi_rdata[25]); shift +0.038 ns ff | run 009, sign-off |
+| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps) | run 009, clock check |
+| Skew among unscheduled flops | 0.7 ns | 1.219 ns at ss, 0.446 ns at ff | run 009, clock check |
+| Scheduled offsets | within 2.0 ns | worst +0.740 ns (a lagged SRAM clock pin); 16 of 28 schedule arrivals more than 0.15 ns off their intended value at ss; every served path keeps positive slack | run 009, clock check |
+| Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.086 ns at ff, +0.362 ns at ss | run 009, clock check |
+| Clock-pin slew at typical (sign-off) | 150 ps | 134.2 ps, 0 of 8,573 pins over (run 007: 856.5 ps) | run 009, sign-off |
+| Hold-buffer area | under 8% of standard-cell area | 0.36% (261 cells, 2,612.5 um2 of 731,685.5 um2) | run 009, hold-share check |
+| Routing | no overflow, no DRC | 0 router violations; KLayout DRC 0 violations (density not checked); LVS clean with the SRAMs as black boxes | run 009, sign-off |
+| Antennas | none | 0 nets (run 008: 2 on met4) | run 009, sign-off |
+| Slew and capacitance (Liberty, SDC 1.5 ns) | none over | 0 pins over either at ss, tt and ff (run 008: 146 and 13 at ss); port buffers pass | run 009, sign-off |
+| Register match against the RTL | match | passes: every register matched, 0 without a partner (run 007: 482) | run 009, sign-off |
+| Static IR drop | 3% per rail | 0.46% (8.3 mV) on the worse rail, fed at 96 strap ends a rail | run 009, sign-off |
+| Power at the workload | (reported) | 148.1 mW, of which 47.8 mW in the SRAMs and 35.6 mW in the clock (16.7 mW in run 007, before the leaves were cut to 16 flops on clkbuf_16) | run 009, sign-off |
 
 ## Closed and open
 
-Closed in run 008: the register match against the RTL, port buffers, the
-read-data capture loads, the clock-pin slew at typical (134.1 ps against 150 ps) and port-register skew, the
-hand-off views (each checked against the layout) and the schedule and
-hold-share tables. Open, each in `signoff/pending` with its figure and cause:
-antennas (2 nets), slew and capacitance on nets that the repair stage's own
-buffers drive and that its antenna rounds then loaded with diodes, hold at ff
-on one AXI output (-0.016 ns) behind a forwarded axi_clk_out that the tree
-builder delayed by 23 buffers, and the insertion and skew targets. The
-insertion target has now missed in three attempts (runs 004, 007 and 008),
-so it stays listed with its best figure, 4.002 ns at ss in run 007. What
-limits it: the 1.3 mm trunk from the
-south-edge pin to the root at the sinks' centre and the root take 1.2 ns at
-ss before the first branch (run record "Run 008: clock tree designed from its
-loads").
+Closed in run 009: antennas (0 nets), slew and capacitance (0 pins over at
+every corner), and output hold at ff, after a second electrical repair stage
+on the repaired database's own extraction, a setup stage, and the removal of
+the 23 delay buffers that the tree builder had put in front of axi_clk_out
+(run record "Run 009: second electrical repair, the forwarded clock and the
+last antennas"). Closed in run 008: the register match against the RTL,
+port buffers, the read-data capture loads, the clock-pin slew at typical and
+port-register skew, the hand-off views and the schedule and hold-share
+tables.
+
+Open, each in `signoff/pending` with its figure and cause, both project
+targets of the clock tree: the core_clk insertion and skew at ss, which has
+missed in three attempts (runs 004, 007 and 008; best figure 4.002 ns in run
+007), limited by the 1.3 mm trunk from the south-edge pin to the root at the
+sinks' centre and the root, 1.2 ns at ss before the first branch (run record
+"Run 008: clock tree designed from its loads"); and the skew schedule, whose
+arrivals miss the project's 0.15 ns tolerance on 16 of 28 rows while every
+served path keeps positive slack. Run 009 changed the tree only on the
+forwarded clock's branch.
+
+Weaknesses seen in run 009 and not yet mended: the head of scan chain 2 lies
+about 3 mm from scan_in[2], so that path is the tightest setup path at ss
+(+0.079 ns at sign-off); the flow's own port budgets put the reference
+register 0.24 ns later than sign-off's does (3.819 against 3.583 ns at ss),
+so the flow read that path as -0.158 ns; and the electrical stage's and the
+setup stage's count steps repeat one another's code.
 
 The RTL was frozen at 005eda7. Run 008 changed one file after the freeze
 (the sample FIFO's Gray pointer MSB, with sign-off's register match as the
@@ -95,15 +111,26 @@ script, and `signoff run --early` on the placed database. A clean-clone run
 of `.ci/run` at commit 0bbf58b took 14 min 41 s on this machine (15 cores,
 the flow pinned at 4 threads) and passed.
 
-`make signoff` rebuilds every stage from the committed files into build/rxeq,
-builds the hand-off views, runs `signoff run signoff/rxeq.toml`, and then the
-project checks (floorplan, scan shift through every chain, four-state, clock
-targets with capture order and the skew schedule table, hold-buffer share,
-and the views against the layout). It fails where any of them fails. Run 008
-went through it in several invocations in one clean clone, because the tree
-stage, the hold ECO and the views were fixed between them (run record "Run
-008: make signoff from a clean checkout"): 12 min to placement, 100 min for the tree and routing, 124 min from routing to the views in three invocations (the repair stage alone 52 min), 55 min for each of the two sign-off runs and 27 min for the views check beside the first. The flow runs 4 threads
-to placement and 8 from the clock tree on.
+`make signoff` rebuilds every stage from the committed files into build/rxeq
+(synthesis, floorplan, placement, clock tree, routing, then four stages on
+the routed database: a repair of slew, capacitance and setup on sign-off's
+extraction, a second electrical repair on the repaired database's own
+extraction, a setup stage, and the hold ECO), builds the hand-off views, runs
+`signoff run signoff/rxeq.toml`, and then the project checks (floorplan, scan
+shift through every chain, four-state, clock targets with capture order and
+the skew schedule table, hold-buffer share, and the views against the
+layout). It fails where any of them fails. Every stage is keyed by the
+content of its inputs and is redone only when they change. The flow runs 4
+threads to placement and 8 from the clock tree on.
+
+Run 009 went through it in a clean clone whose build folder was seeded with
+run 008's stage results up to the repair stage, whose inputs had not changed;
+make rebuilt from the electrical stage on, in several invocations while that
+stage and the setup stage were fixed, and then ran `make signoff` once at
+f6393d0 with nothing left to rebuild (run record "Run 009: the second
+electrical repair and make signoff"): 22.5 min for the electrical stage, 11.7 min for the setup stage, 19.5 min for the hold ECO, 3.6 min for the final database and GDS, 6 min for the views at three jobs, 45 min for the sign-off run and PROJECT_TIME for the project checks after it. Run 008 had rebuilt every
+stage from an empty build folder: 12 min to placement, 100 min for the tree
+and routing, 52 min for the repair stage.
 
 `make views` builds the GDS, the abstract LEF, the timing models of each mode
 at ss, ff and tt, the netlists, the SPEF of each corner and the stand-alone
@@ -114,10 +141,14 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 
 ## Release
 
-Release 1.0 is commit cfb5576. It is **not signed off**: `signoff run
---release` was not run, because items stay open (section Closed and open).
-The hand-off views in views/ and the integration notes (doc/integration.rst)
-come from run 008's final database.
+Release 1.0 is commit f6393d0, at which run 009's `make signoff` ran from a
+clean clone (its build folder seeded as section Running the checks says) and
+gave SIGNOFF PASS. It replaces cfb5576, which an earlier record named as 1.0
+without sign-off. `signoff run --release` was not run: the specification's
+clock-tree targets (insertion and skew at ss, the skew schedule's tolerance)
+are still missed, and no further full sign-off run fitted in the session. The
+hand-off views in views/ and the integration notes (doc/integration.rst) come
+from run 009's final database.
 
 ## Layout of the repository
 
