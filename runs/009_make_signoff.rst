@@ -84,4 +84,25 @@ budget's reference register, which the SDC helper chooses as the register
 nearest the mean arrival: sign-off took one at 3.583 ns, the flow's session
 one at 3.819 ns. The flow's session was not examined further.
 
-PROJECT_CHECKS
+Project checks
+--------------
+
+Run by the same ``make signoff`` after the sign-off run (37 min in all; the
+invocation took 78 min and exited non-zero, since the clock check fails):
+
+.. code-block:: text
+
+   PASS outline / utilization (utilization over the L: 45.03%) / notch / pins   (floorplan check)
+   scan_shift: PASS, 9 chains, 8573 flops, 549 s
+   four_state: PASS, 2 s
+   clock_targets slow: FAIL insertion 4.189 ns (max 3.5), skew 1.219 ns (max 0.7) over 7726 unscheduled
+        registers (mean 3.577 ns), worst offset +0.740 ns in history0 (max +-2.0)
+   clock_targets fast: PASS insertion 1.543 ns (max 3.5), skew 0.446 ns (max 0.7)
+   capture_order: PASS (tightest margin +0.086 ns at ff, +0.362 ns at ss)
+   skew_schedule: FAIL (16 of 28 arrivals more than 0.15 ns off their intended value at ss)
+   hold_buffer_share: 261 hold cells with 2612.5 um2 of 731685.5 um2, 0.36% (under 8.0%)
+   check_views: 0 problems in gds, lef, netlist, lib, sdc
+
+The clock tree is run 008's (run 009 changed only the forwarded clock's
+branch), so its figures match run 008's within 3 ps. The schedule and
+hold-share tables in views/ were renewed from this run.

@@ -128,7 +128,7 @@ run 008's stage results up to the repair stage, whose inputs had not changed;
 make rebuilt from the electrical stage on, in several invocations while that
 stage and the setup stage were fixed, and then ran `make signoff` once at
 f6393d0 with nothing left to rebuild (run record "Run 009: the second
-electrical repair and make signoff"): 22.5 min for the electrical stage, 11.7 min for the setup stage, 19.5 min for the hold ECO, 3.6 min for the final database and GDS, 6 min for the views at three jobs, 45 min for the sign-off run and PROJECT_TIME for the project checks after it. Run 008 had rebuilt every
+electrical repair and make signoff"): 22.5 min for the electrical stage, 11.7 min for the setup stage, 19.5 min for the hold ECO, 3.6 min for the final database and GDS, 6 min for the views at three jobs, 45 min for the sign-off run and 37 min for the project checks after it (78 min in all for that invocation, which exits non-zero because the clock check fails). Run 008 had rebuilt every
 stage from an empty build folder: 12 min to placement, 100 min for the tree
 and routing, 52 min for the repair stage.
 
