@@ -108,7 +108,7 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database. A clean-clone run
-of `.ci/run` at commit 0bbf58b took 14 min 41 s on this machine (15 cores,
+of `.ci/run` at commit 7b017fe took 13 min on this machine (15 cores,
 the flow pinned at 4 threads) and passed.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq
