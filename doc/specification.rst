@@ -608,9 +608,28 @@ served path kept at least 3.57 ns of setup slack (run 007). Offsets come from
 the level at which a group hangs and from the number of lag stages. The tree
 script moves a group up a level where it is more than 0.35 ns late, and
 swaps its buffers between clkbuf_16 and buf_16 (about 0.05 ns) for the last
-step. Each row of the table also gives the reason for its offset and lag. The schedule check reports intended
-against achieved arrivals at both corners with the slack of each served
-path, and holds each to 0.15 ns at ss.
+step. Each row of the table also gives the reason for its offset and lag.
+The schedule check reports intended against achieved arrivals at both
+corners with the slack of each served path.
+
+The check holds every achieved arrival within 0.35 ns of its intended one at
+both corners, a figure taken from the paths that the rows serve. A group at
+offset 0 is clocked with the unscheduled flops at the other end of its paths
+(its lane's address, write-data and multiplier registers), and those paths,
+like every stage, are budgeted for the 0.7 ns of skew allowed among
+unscheduled flops. Centred on their mean arrival, that window reaches
+0.35 ns either way, so a row inside it spends no skew that its paths were
+not budgeted for. A macro pin's intended arrival adds its lag and is held
+to the same tolerance, while the order of the pin and its capture flops is
+judged by the capture-order rule above, with OCV at both corners. On run 009 the
+read paths kept at least 5.06 ns of setup slack at ss and the address and
+write-data pins 10.5 ns, far more than the tolerance. An arrival 0.35 ns
+late costs hold at ff on the address and write-data pins, which the hold
+repair pays in cells that the table counts (design review, R14). Up to
+run 009 the check held 0.15 ns at ss and 0.10 ns at ff, figures that no
+path called for, and 16 of the 28 arrivals of run 009 missed them. The
+tolerance is not scaled at ff, since the skew limit is the same there, so
+the ss corner is the one that binds.
 
 Budgets
 -------

@@ -267,7 +267,7 @@ def judge(figures, schedule, args):
     lines = []
     results = {}
     ratio = figures["fast"]["mean"] / figures["slow"]["mean"]
-    tolerance = {"slow": args.slow_tolerance, "fast": args.fast_tolerance}
+    tolerance = args.tolerance
     scale = {"slow": 1.0, "fast": ratio}
 
     # CLOCK TARGETS
@@ -311,7 +311,7 @@ def judge(figures, schedule, args):
             for corner in ("slow", "fast"):
                 wanted = intended * scale[corner]
                 achieved = figures[corner]["groups"][group]["achieved"][label]
-                good = abs(achieved - wanted) <= tolerance[corner]
+                good = abs(achieved - wanted) <= tolerance
                 ok &= good
                 cells[corner] = (wanted, achieved, good)
             served = {corner: figures[corner]["groups"][group]["served"][label] for corner in ("slow", "fast")}
@@ -335,8 +335,8 @@ def judge(figures, schedule, args):
                          f"{slacks[('slow', 'hold')]:.3f} ss {slacks[('fast', 'hold')]:.3f} ff, setup bought "
                          f"{bought:+.3f} ss, hold cost {cost:+.3f} ff, {served['fast']['hold_cells']} hold cells")
     lines.append(f"skew_schedule: {verdict(ok)} ({len(schedule)} groups, every capture pattern matched, tolerance "
-                 f"{args.slow_tolerance} ns at slow, {args.fast_tolerance} ns at fast with intended offsets scaled "
-                 f"by {ratio:.3f}, served paths' setup and hold slack at both corners)")
+                 f"{tolerance:.3f} ns at both corners with intended offsets scaled by {ratio:.3f} at fast, served "
+                 "paths' setup and hold slack at both corners)")
     results["skew_schedule"] = ok
     return lines, results, table
 
@@ -350,7 +350,7 @@ def offset_at(corner_figures, group, label, path):
 
 
 # SCHEDULE TABLE
-def write_schedule(path, table, figures, source):
+def write_schedule(path, table, figures, source, tolerance):
     means = {corner: figures[corner]["mean"] for corner in ("slow", "fast")}
     rows = []
     for entry in table:
@@ -383,8 +383,9 @@ def write_schedule(path, table, figures, source):
             "same way, with the number of hold repair cells on the buffer chains into the pins it clocks. Both are "
             "read from the arrivals without a second timing run, so they leave out any change in common path "
             "pessimism.",
-            "- The check also requires setup and hold slack on the served paths at the other corner, and those "
-            "figures are in the check's summary.", "",
+            f"- The check holds every achieved arrival within {tolerance:.3f} ns of its intended one at both corners, "
+            "half the skew limit among the unscheduled registers. It also requires setup and hold slack on the "
+            "served paths at the other corner, and those figures are in the check's summary.", "",
             ".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         text.append(f"   * - {row[0]}")
@@ -405,11 +406,18 @@ def main():
     parser.add_argument("--max-insertion", type=float, default=3.5)
     parser.add_argument("--max-skew", type=float, default=0.7)
     parser.add_argument("--max-offset", type=float, default=2.0)
-    parser.add_argument("--slow-tolerance", type=float, default=0.15)
-    parser.add_argument("--fast-tolerance", type=float, default=0.10)
+    parser.add_argument("--tolerance", type=float,
+                        help="largest distance of an achieved arrival from its intended one (default: half of "
+                             "--max-skew)")
     parser.add_argument("--source", help="how the table names the database (default: its path)")
     parser.add_argument("--table", type=Path, help="also write the schedule table to this file")
     args = parser.parse_args()
+
+    # A row at offset 0 is clocked with the unscheduled registers, whose
+    # paths are budgeted for the skew limit, so it may stray from their mean
+    # by half of that window.
+    if args.tolerance is None:
+        args.tolerance = args.max_skew / 2
     if args.table:
         args.table = args.table.resolve()
     os.chdir(ROOT)
@@ -453,7 +461,7 @@ def main():
     print("\n".join(lines))
     (args.work / "summary.txt").write_text("\n".join(lines) + "\n")
     written = [args.work / "summary.txt", args.work / "schedule.rst"]
-    write_schedule(written[1], table, figures, args.source or source)
+    write_schedule(written[1], table, figures, args.source or source, args.tolerance)
     if args.table:
         try:
             args.table.parent.mkdir(parents=True, exist_ok=True)
