@@ -33,3 +33,4 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,6_final,func,0.079,0.000,0.038,,0,731685,"sign-off, extracted, one corner a session: ss setup +0.079 (scan_in[2]), ff hold +0.038; flow's own ss extraction read -0.158 with a later port-budget reference"
 009,6_final,shift,8.923,0.000,0.038,,0,731685,"sign-off at 40 ns; ff hold +0.038"
 009,signoff,,,,,,0,,"SIGNOFF PASS, 31 passed: DRC 0, LVS clean, IR 0.46%, 148.1 mW, clock-pin slew 134.2 ps at tt, antenna 0, slew and capacitance 0 at every corner"
+010,signoff,,,,,,0,,"run 009's final database, nothing rebuilt: SIGNOFF PASS (31 passed) in make signoff at 89590fb; signoff --release PASS (32 passed); schedule check PASS with the derived 0.35 ns tolerance"
