@@ -97,7 +97,8 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   read_db $build_dir/6_final.odb
   set abstract $views_dir/$design_top.lef
-  write_abstract_lef -bloat_occupied_layers $abstract
+  set written $views_dir/${design_top}_written.lef
+  write_abstract_lef -bloat_occupied_layers $written
 
   set def [open $build_dir/6_final.def r]
   while {[gets $def line] >= 0 && ![regexp {^DIEAREA (.*) ;} $line -> outline]} {}
@@ -105,13 +106,132 @@ if {$view eq "lef"} {
   if {![info exists outline]} { error "6_final.def has no DIEAREA" }
   set outline [lmap value [string map {( "" ) ""} $outline] { format %g [ord::dbu_to_microns $value] }]
 
-  set die [[ord::get_db_block] getDieArea]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
   set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %g [ord::dbu_to_microns $value] }]
-  set file [open $abstract r]
+  lassign $box die_left die_bottom die_right die_top
+
+  # SUPPLY FEED CORRIDORS
+  # met5 is the top layer and its straps, the supply pins, end 10.12 um inside
+  # the edges where the chip feeds them, so a blockage over the whole L would
+  # leave the chip no way in. On met5 the blockage leaves a corridor from the
+  # west edge and from the south arm's east edge to each strap end there: the
+  # strap's width and one met5 spacing each side, reaching one spacing onto
+  # the strap.
+  set spacing 1.6
+  set reach 12.0
+  set corridors {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[[$pin_box getTechLayer] getName] ne "met5"} continue
+        lassign [lmap value [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {
+          ord::dbu_to_microns $value
+        }] left bottom right top
+        if {$left - $die_left <= $reach} {
+          lappend corridors [list $die_left [expr {$bottom - $spacing}] [expr {$left + $spacing}] [expr {$top + $spacing}]]
+        }
+        if {$die_right - $right <= $reach} {
+          lappend corridors [list [expr {$right - $spacing}] [expr {$bottom - $spacing}] $die_right [expr {$top + $spacing}]]
+        }
+      }
+    }
+  }
+  if {![llength $corridors]} { error "no met5 supply pin ends within $reach um of the west or east edge" }
+  set west_depth 0.0
+  set east_depth 0.0
+  foreach corridor $corridors {
+    lassign $corridor left bottom right top
+    if {$left == $die_left} { set west_depth [expr {max($west_depth, $right - $die_left)}] }
+    if {$right == $die_right} { set east_depth [expr {max($east_depth, $die_right - $left)}] }
+  }
+
+  # Another net's met5 wire or via near a corridor would meet the chip's feed
+  # wire, so the routed nets are read from the DEF and none may come within
+  # one spacing of a corridor. Wires take the layer's width, doubled on nets
+  # with a non-default rule.
+  set half_width 0.8
+  set def [open $build_dir/6_final.def r]
+  set section ""
+  set crossings {}
+  set wide 0
+  while {[gets $def line] >= 0} {
+    switch -regexp -- $line {
+      {^NETS } { set section nets; continue }
+      {^END NETS} { break }
+    }
+    if {$section ne "nets"} continue
+    if {[regexp {^\s*- (\S+)} $line -> net]} { set wide 0 }
+    if {[string match "*NONDEFAULTRULE*" $line]} { set wide 1 }
+    set on_met5 [string match "* met5 *" $line]
+    if {!$on_met5 && ![regexp {\) M4M5} $line]} continue
+    set points {}
+    set previous {0 0}
+    foreach {whole x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)} $line] {
+      lassign $previous last_x last_y
+      set previous [list [expr {$x eq "*" ? $last_x : $x / 1000.0}] [expr {$y eq "*" ? $last_y : $y / 1000.0}]]
+      lappend points $previous
+    }
+    if {!$on_met5} { set points [lrange $points end end] }
+    set half [expr {$wide ? 2 * $half_width : $half_width}]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set shape [list [expr {[tcl::mathfunc::min {*}$xs] - $half}] [expr {[tcl::mathfunc::min {*}$ys] - $half}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $half}] [expr {[tcl::mathfunc::max {*}$ys] + $half}]]
+    lassign $shape shape_left shape_bottom shape_right shape_top
+    foreach corridor $corridors {
+      lassign $corridor left bottom right top
+      if {$shape_left < $right + $spacing && $shape_right > $left - $spacing &&
+          $shape_bottom < $top + $spacing && $shape_top > $bottom - $spacing} {
+        lappend crossings "$net $shape near corridor $corridor"
+      }
+    }
+  }
+  close $def
+  if {$section ne "nets"} { error "6_final.def has no NETS section" }
+  if {[llength $crossings]} {
+    error "[llength $crossings] met5 shapes of routed nets come within $spacing um of a feed corridor, first: [lindex $crossings 0]"
+  }
+
+  # The L's outline split into horizontal slabs, each cut into a body and
+  # edge strips, the strips broken around the corridors.
+  set met5_rects {}
+  set levels [lsort -real -unique [lmap {x y} $outline { set y }]]
+  foreach slab_bottom [lrange $levels 0 end-1] slab_top [lrange $levels 1 end] {
+    set middle [expr {($slab_bottom + $slab_top) / 2.0}]
+    set crossings_x {}
+    foreach {x0 y0} $outline {x1 y1} [concat [lrange $outline 2 end] [lrange $outline 0 1]] {
+      if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} { lappend crossings_x $x0 }
+    }
+    foreach {left right} [lsort -real $crossings_x] {
+      set body_left [expr {$left == $die_left ? $left + $west_depth : $left}]
+      set body_right [expr {$right == $die_right ? $right - $east_depth : $right}]
+      lappend met5_rects [list $body_left $slab_bottom $body_right $slab_top]
+      foreach edge {west east} strip_left [list $left $body_right] strip_right [list $body_left $right] {
+        if {$strip_left == $strip_right} continue
+        set cut $slab_bottom
+        foreach corridor [lsort -real -index 1 $corridors] {
+          lassign $corridor left_c bottom_c right_c top_c
+          if {$left_c != $strip_left && $right_c != $strip_right} continue
+          if {$top_c <= $slab_bottom || $bottom_c >= $slab_top} continue
+          if {$bottom_c > $cut} { lappend met5_rects [list $strip_left $cut $strip_right $bottom_c] }
+          set cut [expr {max($cut, $top_c)}]
+        }
+        if {$cut < $slab_top} { lappend met5_rects [list $strip_left $cut $strip_right $slab_top] }
+      }
+    }
+  }
+
+  # Write the abstract again, with each blockage drawn as the die outline
+  # and met5's as the rectangles above.
+  set file [open $written r]
   set lines [split [string trimright [read $file] "\n"] "\n"]
   close $file
+  file delete $written
   set redrawn 0
   set obstructions 0
+  set layer ""
   set file [open $abstract w]
   puts $file "# Generated by flow/views.tcl (make views) from 6_final.odb."
   foreach line $lines {
@@ -119,17 +239,23 @@ if {$view eq "lef"} {
       {^  OBS$} { set obstructions 1 }
       {^  END$} { set obstructions 0 }
     }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
     if {$obstructions && [regexp {^(\s*)RECT\s+(.*) ;$} $line -> indent corners]} {
       if {[lmap value $corners { expr {double($value)} }] ne [lmap value $box { expr {double($value)} }]} {
         error "$abstract: blockage $corners is not the die's bounding box"
       }
-      set line "${indent}POLYGON $outline ;"
+      if {$layer eq "met5"} {
+        set line [join [lmap rect $met5_rects { format "%sRECT %s ;" $indent [join [lmap value $rect { format %g $value }]] }] "\n"]
+      } else {
+        set line "${indent}POLYGON $outline ;"
+      }
       incr redrawn
     }
     puts $file $line
   }
   close $file
-  puts "lef view: $abstract, $redrawn layer blockages drawn as the die outline $outline"
+  puts "lef view: $abstract, $redrawn layer blockages drawn as the die outline $outline,\
+    met5 as [llength $met5_rects] rectangles around [llength $corridors] feed corridors"
   exit
 }
 

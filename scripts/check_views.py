@@ -26,6 +26,11 @@ SLACK_NS = 0.00015
 ENVIRONMENT_LOAD_PF = 0.010
 GRID_UM = 0.0005
 
+# The abstract leaves met5 open from the west and east edges to each supply
+# strap end within reach, one met5 spacing around the strap and onto it.
+MET5_SPACING_UM = 1.6
+FEED_REACH_UM = 12.0
+
 
 class CheckError(Exception):
     pass
@@ -101,6 +106,14 @@ def rect_inside(rect, polygon):
     if not all(inside_polygon(x, y, polygon) for x, y in [(x0, y0), (x0, y1), (x1, y0), (x1, y1)]):
         return False
     return not any(x0 + GRID_UM < x < x1 - GRID_UM and y0 + GRID_UM < y < y1 - GRID_UM for x, y in polygon)
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def overlap(a, b):
+    return a[0] < b[2] - GRID_UM and b[0] < a[2] - GRID_UM and a[1] < b[3] - GRID_UM and b[1] < a[3] - GRID_UM
 
 
 def edge_of(rect, polygon):
@@ -208,9 +221,9 @@ def check_lef(arguments, layout, problems):
             problems.append(f"lef: pin {name} {lef_shapes} is not on the outline's edge inside the block")
             mismatches += 1
 
-    layers = set()
+    layers = defaultdict(list)
     for layer, kind, shape in obstructions:
-        layers.add(layer)
+        layers[layer].append((kind, shape))
         if kind == "polygon":
             if sorted(shape) != sorted(outline):
                 problems.append(f"lef: blockage on {layer} is {shape}, not the die outline")
@@ -218,8 +231,39 @@ def check_lef(arguments, layout, problems):
             problems.append(f"lef: blockage {shape} on {layer} reaches outside the outline")
     if not layers:
         problems.append("lef: no blockages")
+
+    # Each layer must be blocked over the whole L, except on met5 the feed
+    # corridors from the west and east edges to the supply straps' ends.
+    supply = [box for name, use in uses.items() if use in ("POWER", "GROUND")
+              for layer, box in pins[name] if layer == "met5"]
+    left, right = min(x for x, _ in outline), max(x for x, _ in outline)
+    corridors = []
+    for x0, y0, x1, y1 in supply:
+        if x0 - left <= FEED_REACH_UM:
+            corridors.append((left, y0 - MET5_SPACING_UM, x0 + MET5_SPACING_UM, y1 + MET5_SPACING_UM))
+        if right - x1 <= FEED_REACH_UM:
+            corridors.append((x1 - MET5_SPACING_UM, y0 - MET5_SPACING_UM, right, y1 + MET5_SPACING_UM))
+    outline_area = polygon_area(outline)
+    for layer, shapes in sorted(layers.items()):
+        open_areas = corridors if layer == "met5" else []
+        rects = [shape for kind, shape in shapes if kind == "rect"]
+        area = sum(polygon_area(shape) for kind, shape in shapes if kind == "polygon")
+        area += sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in rects)
+        overlaps = [(a, b) for index, a in enumerate(rects + open_areas)
+                    for b in (rects + open_areas)[index + 1:] if overlap(a, b)]
+        if overlaps:
+            problems.append(f"lef: {len(overlaps)} blockages and feed corridors on {layer} overlap, such as "
+                            f"{overlaps[0]}")
+        if rects and any(kind == "polygon" for kind, _ in shapes):
+            problems.append(f"lef: {layer} is blocked by both rectangles and a polygon")
+        corridor_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in open_areas)
+        if abs(area + corridor_area - outline_area) > GRID_UM * GRID_UM * 4 * (len(rects) + len(open_areas) + 1):
+            problems.append(f"lef: blockages on {layer} cover {area:.3f} um2 and its feed corridors "
+                            f"{corridor_area:.3f} um2, the outline {outline_area:.3f} um2")
+    if not corridors:
+        problems.append("lef: no met5 supply strap ends near the west or east edge")
     print(f"lef: {len(pins)} pins, {mismatches} mismatched; {len(obstructions)} blockages on "
-          f"{len(layers)} layers, outline {outline}")
+          f"{len(layers)} layers, {len(corridors)} feed corridors on met5, outline {outline}")
 
 
 # NETLISTS
