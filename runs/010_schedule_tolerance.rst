@@ -1,10 +1,12 @@
-Run 010: the schedule tolerance from the served paths, and the release run
-==========================================================================
+Run 010: schedule tolerance, feed corridors and the release run
+===============================================================
 
-Run 010 rebuilt no stage. It judged run 009's final database again with a
-schedule check whose tolerance now comes from the paths the schedule serves,
-ran ``make signoff`` at the commit that made that change, and ran
-``signoff run --release`` for the first time.
+Run 010 rebuilt no stage of the layout. It judged run 009's final database
+again with a schedule check whose tolerance now comes from the paths the
+schedule serves, ran ``make signoff`` at the commit that made that change,
+and ran ``signoff run --release`` for the first time. It then opened the
+abstract's met5 blockage in front of the supply strap ends and ran ``make
+signoff`` once more on the new views.
 
 Cause
 -----
@@ -105,6 +107,64 @@ database, beside the make signoff (46 min):
 The release bars pass. The project's own clock-target check is not one of
 them, and it still fails at ss.
 
+Abstract feed corridors
+-----------------------
+
+The integration notes listed one hand-off fault outside sign-off. The supply
+pins are the met5 straps, which end 10.12 um inside the west edge and the
+south arm's east edge, where the chip must feed them. met5 is the top layer,
+and the abstract blocked it over the whole L, so no chip wire could reach a
+strap end. Extending the straps to the edge would have meant a new power
+grid and a new layout, so the abstract was changed instead.
+
+``flow/views.tcl`` now draws the met5 blockage as 197 rectangles that leave a
+corridor in front of each of the 192 fed strap ends, from the edge to 1.6 um
+onto the strap and 1.6 um (one met5 spacing) wider than the strap on each
+side. It reads the routed nets from the DEF and stops if another net's met5
+wire or via comes within 1.6 um of a corridor. Several signal wires run on
+met5 near the west edge, and the nearest keeps 1.82 um from its corridor.
+``scripts/check_views.py`` now requires, for every layer, that the blockages
+and (on met5) the corridors do not overlap and cover exactly the L's area.
+
+Both checks were seen to fail. The view script, with the spacing raised to
+4.5 um in a scratch copy, stopped on the routed wires:
+
+.. code-block:: text
+
+   Error: views_bad.tcl, 258 6 met5 shapes of routed nets come within 4.5 um of a feed corridor,
+     first: net413 15.3 2091.8999999999996 263.46000000000004 2093.5 near corridor 0 2095.58 14.62 2106.18
+
+The view check failed on the previous abstract and on the new one with one
+rectangle taken out, and passed on the new one:
+
+.. code-block:: text
+
+   FAIL lef: blockages on met5 cover 5004768.720 um2 and its feed corridors 10801.152 um2, the outline 5004768.720 um2
+   FAIL lef: blockages on met5 cover 4993789.424 um2 and its feed corridors 10801.152 um2, the outline 5004768.720 um2
+   check_views: 0 problems in lef
+
+``make views`` at 8d83acf rebuilt every view in 4.6 min at three jobs. Only
+the abstract changed; the timing models and the hand-off SDC came out equal
+to the committed ones. The new abstract was committed at 7e68626, and ``make
+signoff SIGNOFF_FLAGS=--record`` ran there in the same clone (77 min: 46 min
+of sign-off, 32 min of project checks; no layout stage rebuilt):
+
+.. code-block:: text
+
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   SIGNOFF PASS rxeq: 31 passed; not applicable: frozen, levels, record
+   scan_shift: PASS, 9 chains, 8573 flops, 553 s
+   four_state: PASS, 2 s
+   FAIL clock_targets
+   PASS capture_order
+   PASS skew_schedule
+   PASS hold_buffer_share
+   lef: 171 pins, 0 mismatched; 204 blockages on 8 layers, 192 feed corridors on met5
+   check_views: 0 problems in gds, lef, netlist, lib, sdc
+
+Every figure equals the first invocation's, and runs/signoff.csv did not
+change.
+
 Clock tree
 ----------
 
@@ -130,6 +190,74 @@ level 0.12 pF. The earliest register (``lane[3].mac.filter_multiply.k3[8]_reg``,
 2.969 ns) shares the root and then passes levels of 0.05 to 0.22 pF. Of the
 7,726 unscheduled registers, 5,519 are later than 3.5 ns at ss, so the miss
 lies in the whole tree and not in a few late branches.
+
+A post-route fix was then studied on the same database at ss, on an
+in-memory copy with placement-estimated parasitics (extraction reads 0.35 ns
+later at the maximum and 0.10 ns more skew). The idea was to split each
+clock buffer that drives more than 0.15 pF into two or three, each placed at
+the centre of its share of the loads, with the clone's input on the
+original's input net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, at estimate
+     - Cells added
+     - Max
+     - Mean
+     - Min
+     - Skew
+   * - run 009's tree
+     - 0
+     - 3.840
+     - 3.299
+     - 2.715
+     - 1.124
+   * - every overloaded buffer split, one pass
+     - 44
+     - 4.194
+     - 3.365
+     - 2.626
+     - 1.568
+   * - a split kept only where it lowered max and skew
+     - 12
+     - 3.674
+     - 3.328
+     - 2.947
+     - 0.727
+   * - the same, and delay chains on the early branches
+     - 20
+     - 3.693
+     - 3.413
+     - 3.094
+     - 0.599
+   * - root split in two
+     - 1
+     - 3.710
+     - 3.108
+     - 2.357
+     - 1.353
+   * - a buf_16 halfway along the trunk
+     - 1
+     - 4.057
+     - 3.401
+     - 2.933
+     - 1.124
+
+Splitting does not take wire out of the tree. Each clone's input wire runs
+from the parent's net to its loads, so the load moves one level up: after
+one pass the parent of the latest path drove 0.405 pF instead of 0.119 pF,
+and clones below a lane's update clock gate nearly doubled the gate's delay
+(0.389 to 0.767 ns). Kept only where it helped, splitting stopped at 3.65 to
+3.71 ns, set by the lane update clocks' gated branches (their first buffer
+drives 0.40 to 0.48 pF) and by the register tree together. A repeater on
+the 1.3 mm trunk only adds its own delay. Skew can reach 0.6 ns at estimate,
+but only with delay chains on the early branches, which raise the mean. The
+maximum would need about one buffer level fewer on every late path, which
+is a new tree rather than an ECO, so no fourth attempt was taken into the
+flow. The study script edited no database on disk and is not part of the
+flow, so it is not kept in the repository. Setup and hold, routing,
+extraction and the fast corner were not checked for any variant.
 
 Not done
 --------

@@ -13,8 +13,8 @@ sky130hd, with an AXI4-Lite slave for control and coefficient read-back.
 
 Sign-off passes: `signoff run signoff/rxeq.toml` gave **SIGNOFF PASS** (31
 checks passed; frozen, levels and record not applicable) on run 009's final
-database, in one `make signoff` at commit 89590fb, and `signoff run --release`
-passed as well (32 checks). One target of the specification is still missed
+database, in one `make signoff` at commit 7e68626, and `signoff run --release`
+passed as well (32 checks, at 89590fb). One target of the specification is still missed
 and stands in `signoff/pending`: the core_clk insertion and skew at ss
 (section Closed and open). **The block is therefore not signed off**, though
 every sign-off check and every other project check passes.
@@ -27,7 +27,7 @@ closed, and axi_clk_out no longer runs behind 23 delay buffers.
 
 ## Targets and results
 
-Figures are from run 009's final database (built at c48dd15), judged at commit 89590fb in run 010, unless the Run column says otherwise. Run 010 rebuilt nothing, and its sign-off figures equal run 009's.
+Figures are from run 009's final database (built at c48dd15), judged by `make signoff` at commits 89590fb and 7e68626 in run 010, unless the Run column says otherwise. Run 010 rebuilt no layout stage, and its sign-off figures equal run 009's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,9 +70,12 @@ Closed in run 010: the skew schedule. Its check had held each arrival to
 0.15 ns at ss, a figure that no path called for, and failed 16 of 28 rows on
 run 009. The tolerance is now derived from the served paths' skew budget
 (0.35 ns, half the 0.7 ns skew limit; specification, section "Clock tree and
-skew schedule"), and all 28 rows pass on the same database (run record
-"Run 010: the schedule tolerance from the served paths, and the release
-run").
+skew schedule"), and all 28 rows pass on the same database. Also closed in
+run 010: the abstract now leaves met5 open in front of the 192 supply strap
+ends that the chip feeds, which lie 10.12 um inside the edges, so a chip
+wire can reach them (integration notes, section Power). Both are in the run
+record "Run 010: schedule tolerance, feed corridors and the
+release run".
 
 Open, in `signoff/pending` with its figure and cause: the core_clk
 insertion and skew at ss, which has missed in three attempts (runs 004, 007
@@ -80,7 +83,7 @@ and 008; best figure 4.002 ns in run 007). On run 009's extracted tree the
 port buffer and the root alone take 1.27 ns at ss on the latest path, and
 three of the four levels below it drive 0.25 to 0.35 pF each at 0.62 to
 0.70 ns, against the 0.12 pF that the specification's budget gives a level
-(run record "Run 010: the schedule tolerance from the served paths, and the
+(run record "Run 010: schedule tolerance, feed corridors and the
 release run"). Run 009 changed the tree only on the forwarded clock's
 branch.
 
@@ -141,7 +144,9 @@ stage and the setup stage were fixed, and then ran `make signoff` once at
 f6393d0 with nothing left to rebuild (run record "Run 009: the second
 electrical repair and make signoff"): 22.5 min for the electrical stage, 11.7 min for the setup stage, 19.5 min for the hold ECO, 3.6 min for the final database and GDS, 6 min for the views at three jobs, 45 min for the sign-off run and 37 min for the project checks after it (78 min in all for that invocation, which exits non-zero because the clock check fails). Run 008 had rebuilt every
 stage from an empty build folder: 12 min to placement, 100 min for the tree
-and routing, 52 min for the repair stage.
+and routing, 52 min for the repair stage. Run 010 ran `make signoff` twice
+more in run 009's clone, at 89590fb and at 7e68626, 72 and 77 min, with only
+the views rebuilt in between (4.6 min).
 
 `make views` builds the GDS, the abstract LEF, the timing models of each mode
 at ss, ff and tt, the netlists, the SPEF of each corner and the stand-alone
@@ -152,11 +157,12 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 
 ## Release
 
-Release 1.0 is commit 89590fb, at which `make signoff` ran in run 009's clone
-(its build folder seeded as section Running the checks says, nothing
-rebuilt) and gave SIGNOFF PASS, and `signoff run signoff/rxeq.toml
---release` passed its release bars (32 checks, run 010). It replaces
-f6393d0, which run 009 named. The release is not signed off, because the
+Release 1.0 is commit 7e68626, at which `make signoff` ran in run 009's clone
+(its build folder seeded as section Running the checks says, no layout stage
+rebuilt) and gave SIGNOFF PASS. `signoff run signoff/rxeq.toml --release`
+passed its release bars (32 checks) at 89590fb, on the same database with
+the abstract before its feed corridors; it was not run again at 7e68626
+(run 010). It replaces f6393d0, which run 009 named. The release is not signed off, because the
 core_clk insertion and skew still miss the specification at ss. The hand-off
 views in views/ and the integration notes (doc/integration.rst) come from
 run 009's final database.

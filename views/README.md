@@ -4,7 +4,7 @@ The block is handed off as an L-shaped hard macro of 2582.44 x 2584.00 um with i
 
 | File | Content |
 |---|---|
-| `rxeq.lef` | Abstract: pins with their layers and positions, blockages on every layer drawn as the L |
+| `rxeq.lef` | Abstract: pins with their layers and positions, blockages on every layer drawn as the L, with feed corridors to the supply strap ends on met5 |
 | `rxeq_func_ss.lib`, `rxeq_func_ff.lib`, `rxeq_func_tt.lib` | Timing models in the functional mode |
 | `rxeq_shift_ss.lib`, `rxeq_shift_ff.lib`, `rxeq_shift_tt.lib` | Timing models in scan shift |
 | `rxeq_func_ss.sdc`, `rxeq_func_ff.sdc`, `rxeq_func_tt.sdc` | Functional constraints for the flat netlist, sourcing nothing |
@@ -34,6 +34,8 @@ Each corner pairs a cell corner with the extraction rules that sign-off uses for
 
 Pins lie on met2 and met3 on the L's outer edges, the two edges of the notch included. LEF has only a rectangular SIZE, which is the bounding box, and the kit's technology LEF defines no OVERLAP layer. The notch is therefore kept free by the blockages alone, and a placer that checks overlaps by SIZE sees the whole bounding box as taken.
 
+The supply pins are the met5 straps, which end 10.12 um inside the west edge and the south arm's east edge. Since met5 is the top layer, its blockage is drawn as 197 rectangles that leave a feed corridor in front of each of those 192 strap ends, from the edge to 1.6 um onto the strap and 1.6 um wider than the strap on each side, so that the chip can run its feed wire in. `flow/views.tcl` stops if another net's met5 wire or via comes within 1.6 um of a corridor.
+
 ## Timing models
 
 Each model is written by OpenSTA in a session with only its own corner loaded, on the parasitics extracted at that corner. The arcs hold no port driver, port delay, load, derate or clock uncertainty, so the user applies their own. The generated clocks are removed before the model is written, because a model ties arcs only to clock ports. The AXI arcs then refer to every core_clk edge, which is conservative for the divided axi_clk, and `axi_clk_out` becomes a plain output timed from core_clk. OpenSTA writes a delay for both output transitions of every clock edge, and the tables without a real path are dropped (the gated `axi_clk_out` only rises after a rising core_clk).
@@ -51,7 +53,7 @@ A clock-to-output table is built from the output driver's own table, without the
 | View | Held against |
 |---|---|
 | GDS | One top cell `rxeq` spanning the die, no cell without a layout |
-| Abstract | Each pin's name, layer, shape and edge, the SIZE and the blockages against the final database |
+| Abstract | Each pin's name, layer, shape and edge, the SIZE and the blockages against the final database; each layer's blockages and the met5 feed corridors, without overlap, cover exactly the L |
 | Netlists | Ports and instances (name and master) against the final database, supply connections in `rxeq_power.v` only |
 | Parasitics | Read without a warning, and no driver with a load left unannotated |
 | Timing models | Every arc against flat timing of the final database in the model's session, within 1 ps |
