@@ -105,7 +105,9 @@ database, beside the make signoff (46 min):
    SIGNOFF PASS rxeq: 32 passed; not applicable: frozen, levels
 
 The release bars pass. The project's own clock-target check is not one of
-them, and it still fails at ss.
+them, and it still fails at ss. After the abstract's feed corridors (below),
+``signoff run --release`` ran again at ff71b7b on the same database (41 min)
+and passed with the same 32 checks.
 
 Abstract feed corridors
 -----------------------

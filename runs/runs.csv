@@ -35,3 +35,4 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,signoff,,,,,,0,,"SIGNOFF PASS, 31 passed: DRC 0, LVS clean, IR 0.46%, 148.1 mW, clock-pin slew 134.2 ps at tt, antenna 0, slew and capacitance 0 at every corner"
 010,signoff,,,,,,0,,"run 009's final database, nothing rebuilt: SIGNOFF PASS (31 passed) in make signoff at 89590fb; signoff --release PASS (32 passed); schedule check PASS with the derived 0.35 ns tolerance"
 010,signoff,,,,,,0,,"make signoff at 7e68626 with the abstract's met5 feed corridors (192): SIGNOFF PASS (31 passed), rebuilt 13/13, check-views 0 problems; project checks as at 89590fb"
+010,release,,,,,,0,,"signoff run --release at ff71b7b (views with the feed corridors): SIGNOFF PASS, 32 passed"

@@ -14,7 +14,7 @@ sky130hd, with an AXI4-Lite slave for control and coefficient read-back.
 Sign-off passes: `signoff run signoff/rxeq.toml` gave **SIGNOFF PASS** (31
 checks passed; frozen, levels and record not applicable) on run 009's final
 database, in one `make signoff` at commit 7e68626, and `signoff run --release`
-passed as well (32 checks, at 89590fb). One target of the specification is still missed
+passed as well (32 checks, at ff71b7b). One target of the specification is still missed
 and stands in `signoff/pending`: the core_clk insertion and skew at ss
 (section Closed and open). **The block is therefore not signed off**, though
 every sign-off check and every other project check passes.
@@ -122,7 +122,7 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database. A clean-clone run
-of `.ci/run` at commit 7b017fe took 13 min on this machine (15 cores,
+of `.ci/run` at commit ff71b7b took 11 min on this machine (15 cores,
 the flow pinned at 4 threads) and passed.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq
@@ -157,12 +157,12 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 
 ## Release
 
-Release 1.0 is commit 7e68626, at which `make signoff` ran in run 009's clone
-(its build folder seeded as section Running the checks says, no layout stage
-rebuilt) and gave SIGNOFF PASS. `signoff run signoff/rxeq.toml --release`
-passed its release bars (32 checks) at 89590fb, on the same database with
-the abstract before its feed corridors; it was not run again at 7e68626
-(run 010). It replaces f6393d0, which run 009 named. The release is not signed off, because the
+Release 1.0 is commit ff71b7b. `make signoff` gave SIGNOFF PASS at
+7e68626, which differs from it only in records and documents, in run 009's
+clone (its build folder seeded as section Running the checks says, no layout
+stage rebuilt), and `signoff run signoff/rxeq.toml --release` passed its
+release bars at ff71b7b on the same database (32 checks, 41 min, run 010).
+It replaces f6393d0, which run 009 named. The release is not signed off, because the
 core_clk insertion and skew still miss the specification at ss. The hand-off
 views in views/ and the integration notes (doc/integration.rst) come from
 run 009's final database.
