@@ -85,7 +85,10 @@ three of the four levels below it drive 0.25 to 0.35 pF each at 0.62 to
 0.70 ns, against the 0.12 pF that the specification's budget gives a level
 (run record "Run 010: schedule tolerance, feed corridors and the
 release run"). Run 009 changed the tree only on the forwarded clock's
-branch.
+branch. A study in run 010 split every overloaded clock buffer of the routed
+tree in place and stopped at 3.65 ns at estimate (3.84 before), because each
+split moves its input wire onto the level above, so the target needs a new
+tree with one level fewer on every late path rather than an ECO.
 
 Weaknesses seen in run 009 and not yet mended: the head of scan chain 2 lies
 about 3 mm from scan_in[2], so that path is the tightest setup path at ss
@@ -95,7 +98,9 @@ because the flow's sessions load the slow and fast corners together and the
 SDC's reference is the register nearest the mean arrival over the loaded
 corners, while sign-off loads one corner a session, so the flow read that
 path as -0.158 ns; and the electrical stage's and the setup stage's count
-steps repeat one another's code.
+steps repeat one another's code. The schedule check's 0.35 ns tolerance is
+not scaled at ff, where delays are about a third of those at ss, so it is
+loose there: a schedule row set 1.0 ns off failed at ss but passed at ff.
 
 The RTL was frozen at 005eda7. Run 008 changed one file after the freeze
 (the sample FIFO's Gray pointer MSB, with sign-off's register match as the
