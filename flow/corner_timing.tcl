@@ -23,16 +23,19 @@ if {$corner eq "slow"} {
   read_liberty [string map {.lib _fast.lib} $sram_lib]
 }
 read_db $build_dir/$stage.odb
-set ::clock_tree_built 1
-read_constraints constraints/rxeq_$mode.sdc
-set_parasitics_rules
-check_constraints
 
+# PARASITICS
+# Ahead of the constraints, as in sign-off, since the port budgets' reference
+# register is picked while they are read.
+set_parasitics_rules
 switch -- $stage {
   4_cts { estimate_parasitics -placement }
   5_1_grt { estimate_parasitics -global_routing }
   default { read_spef $build_dir/6_final.spef }
 }
+set ::clock_tree_built 1
+read_constraints constraints/rxeq_$mode.sdc
+check_constraints
 
 # REPORTS
 set base $build_dir/reports/${stage}_${mode}_$corner

@@ -23,13 +23,17 @@ proc set_parasitics_rules {} {
   set_wire_rc -clock -layers {met4 met5}
 }
 
-# Loads a stage's database with the func constraints of a built tree.
+# Loads a stage's database with the func constraints of a built tree. The
+# constraints pick the port budgets' reference registers as they are read, so
+# placement parasitics go in first. A session that times on other parasitics
+# reads the constraints again once it has them.
 proc load_stage {stage} {
   read_corner_libraries
   read_db $::build_dir/$stage.odb
+  set_parasitics_rules
+  estimate_parasitics -placement
   set ::clock_tree_built 1
   read_constraints constraints/rxeq_func.sdc
-  set_parasitics_rules
   set_dont_use $::dont_use_cells
 }
 

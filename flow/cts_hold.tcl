@@ -18,13 +18,13 @@ read_lef $sram_lef
 read_liberty [cell_lib $fast_corner]
 read_liberty [string map {.lib _fast.lib} $sram_lib]
 read_db $build_dir/4_2_cts_setup.odb
+set_parasitics_rules
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/rxeq_func.sdc
-set_parasitics_rules
 set_dont_use $dont_use_cells
 
 # HOLD REPAIR
-estimate_parasitics -placement
 free_test_ports
 set out [open $reports/4_cts_hold.txt w]
 puts $out [format "before: fast hold %.3f, hold tns %.3f" [worst_slack -min] [total_negative_slack -min]]

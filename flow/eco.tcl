@@ -11,14 +11,15 @@ read_lef $sram_lef
 read_liberty [cell_lib $fast_corner]
 read_liberty [string map {.lib _fast.lib} $sram_lib]
 read_db $build_dir/$source_stage.odb
+set_parasitics_rules
+
+# Parasitics extracted at the fast corner in a session of their own. They go
+# in ahead of the constraints, which pick the port budgets' reference register.
+read_spef [spef_file $source_stage fast]
 set ::clock_tree_built 1
 read_constraints constraints/rxeq_func.sdc
-set_parasitics_rules
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# Parasitics extracted at the fast corner in a session of their own.
-read_spef [spef_file $source_stage fast]
 free_test_ports
 set out [open $reports/5_2_eco.txt w]
 puts $out [format "before: fast hold %.3f, hold tns %.3f" [worst_slack -min] [total_negative_slack -min]]

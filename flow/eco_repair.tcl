@@ -17,15 +17,17 @@ set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 proc spef_file {stage corner} { return $::build_dir/${stage}_$corner.spef }
 
-# Loads a stage at the slow corner alone with its extracted parasitics.
+# Loads a stage at the slow corner alone with its extracted parasitics. The
+# SPEF goes in ahead of the constraints, as in sign-off, because the port
+# budgets' reference register is picked while they are read.
 proc load_extracted {stage} {
   read_libraries
   read_db $::build_dir/$stage.odb
+  set_parasitics_rules
+  read_spef [spef_file $stage slow]
   set ::clock_tree_built 1
   read_constraints constraints/rxeq_func.sdc
-  set_parasitics_rules
   set_dont_use $::dont_use_cells
-  read_spef [spef_file $stage slow]
 }
 
 # sta::max_fanout_violation_count crashes here, so fanout misses are counted

@@ -30,6 +30,9 @@ extract_parasitics -ext_model_file $platform_root/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef -corner slow $build_dir/6_final.spef
 read_spef -corner fast $build_dir/6_final.spef
+# The port budgets' reference register is picked as the constraints are read,
+# so they are read again on the extracted parasitics.
+read_constraints constraints/rxeq_func.sdc
 set out [open $reports/6_final.txt w]
 puts $out [corner_summary func extracted]
 lassign [cell_area_figures] cell_area hold_area hold_count

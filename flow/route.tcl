@@ -58,6 +58,7 @@ if {$step eq "global"} {
   global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
   puts "time global_route [expr {[clock seconds] - $start}] s"
   estimate_parasitics -global_routing
+  read_constraints constraints/rxeq_func.sdc
   puts $out [corner_summary func routed]
 
   # REPAIR
