@@ -199,6 +199,19 @@ proc unroute_nets {nets} {
   }
 }
 
+# COUNTS
+# Loads a database on its own extraction and writes its slew, capacitance,
+# fanout and slack figures under a label to the stage's report, which is
+# started anew before the repair. The violators are kept under the stage's
+# name. Returns the open report.
+proc count_stage {database stage label} {
+  load_extracted $database
+  set out [open $::reports/${stage}.txt [expr {$label eq "before" ? "w" : "a"}]]
+  puts $out [electrical_summary $label]
+  file rename -force $::reports/5_2_repair_${label}_electrical.txt $::reports/${stage}_${label}_electrical.txt
+  return $out
+}
+
 # STEPS
 # The hold ECO sources this file for its procedures alone.
 if {![info exists ::env(ELECTRICAL_STEP)]} return
@@ -206,10 +219,7 @@ if {![info exists ::env(ELECTRICAL_STEP)]} return
 switch -- $::env(ELECTRICAL_STEP) {
   repair {
     # DESIGN
-    load_extracted $source_stage
-    set out [open $reports/${stage}.txt w]
-    puts $out [electrical_summary before]
-    file rename -force $reports/5_2_repair_before_electrical.txt $reports/${stage}_before_electrical.txt
+    set out [count_stage $source_stage $stage before]
     set antenna_report $reports/${stage}_antennas_before.txt
     puts $out "antenna nets before [check_antennas -report_file $antenna_report]"
 
@@ -282,11 +292,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     write_db $build_dir/$stage.odb
   }
   check {
-    load_extracted $stage
-    set out [open $reports/${stage}.txt a]
-    puts $out [electrical_summary after]
-    file rename -force $reports/5_2_repair_after_electrical.txt $reports/${stage}_after_electrical.txt
-    close $out
+    close [count_stage $stage $stage after]
     exec cat $reports/${stage}.txt >@ stdout
   }
 }

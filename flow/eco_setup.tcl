@@ -17,10 +17,7 @@ set stage 5_4_setup
 switch -- $::env(SETUP_STEP) {
   repair {
     # DESIGN
-    load_extracted $source_stage
-    set out [open $reports/${stage}.txt w]
-    puts $out [electrical_summary before]
-    file rename -force $reports/5_2_repair_before_electrical.txt $reports/${stage}_before_electrical.txt
+    set out [count_stage $source_stage $stage before]
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
       > $reports/${stage}_paths_before.txt
     set antenna_report $reports/${stage}_antennas_before.txt
@@ -74,10 +71,7 @@ switch -- $::env(SETUP_STEP) {
     write_db $build_dir/$stage.odb
   }
   check {
-    load_extracted $stage
-    set out [open $reports/${stage}.txt a]
-    puts $out [electrical_summary after]
-    file rename -force $reports/5_2_repair_after_electrical.txt $reports/${stage}_after_electrical.txt
+    set out [count_stage $stage $stage after]
     puts $out [format "setup wns %.3f, tns %.3f" [worst_slack -max] [total_negative_slack -max]]
     close $out
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
