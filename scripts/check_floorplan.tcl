@@ -231,6 +231,9 @@ verdict macros [lsort -unique $problems]
 # SCAN CHAINS
 if {$stage eq "place"} {
   source [file dirname [info script]]/../flow/scan.tcl
+
+  # Repair can put a buffer, a clkbuf among them, between a Q pin and the
+  # next flop's SCD.
   proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -242,7 +245,7 @@ if {$stage eq "place"} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
           lappend found $inst
-        } elseif {[string match *__buf_* [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
           lappend pending [[$inst findITerm X] getNet]
         }
       }
@@ -255,7 +258,7 @@ if {$stage eq "place"} {
       if {$driver eq "NULL"} { return NULL }
       set inst [$driver getInst]
       if {[is_scan_flop $inst]} { return $inst }
-      if {![string match *__buf_* [[$inst getMaster] getName]]} { return NULL }
+      if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} { return NULL }
       set net [[$inst findITerm A] getNet]
     }
     return NULL
@@ -289,6 +292,7 @@ if {$stage eq "place"} {
       set inst [lindex $loads 0]
       if {[dict exists $chained [$inst getName]]} { lappend problems "chain $k meets [$inst getName] twice"; break }
       dict set chained [$inst getName] $k
+      dict set step [$inst getName] $length
       dict set chain_domains [dict get $domains [$inst getName]] 1
       incr length
       set end $inst
@@ -304,6 +308,26 @@ if {$stage eq "place"} {
   }
   if {[dict size $chained] != $flops} { lappend problems "[expr {$flops - [dict size $chained]}] of $flops scan flops are in no chain" }
   verdict scan $problems
+
+  # Each skew schedule group runs unbroken in one chain.
+  set problems {}
+  dict for {group insts} [scan_groups $skew_schedule] {
+    set hit {}
+    set steps {}
+    foreach inst $insts {
+      if {![dict exists $chained [$inst getName]]} continue
+      dict set hit [dict get $chained [$inst getName]] 1
+      lappend steps [dict get $step [$inst getName]]
+    }
+    if {![dict size $hit]} {
+      lappend problems "group $group is in no chain"
+    } elseif {[dict size $hit] > 1} {
+      lappend problems "group $group is spread over chains [join [lsort -integer [dict keys $hit]] {, }]"
+    } elseif {[tcl::mathfunc::max {*}$steps] - [tcl::mathfunc::min {*}$steps] != [llength $steps] - 1} {
+      lappend problems "group $group is broken up in chain [dict keys $hit]"
+    }
+  }
+  verdict scan_groups $problems
 }
 
 # ROUTING LAYERS
