@@ -267,8 +267,13 @@ def judge(figures, schedule, args):
     lines = []
     results = {}
     ratio = figures["fast"]["mean"] / figures["slow"]["mean"]
-    tolerance = args.tolerance
+    if not 0.0 < ratio <= 1.0:
+        fail(f"the fast corner's mean arrival is {ratio:.3f} times the slow corner's; are the corners swapped?")
+
+    # The tolerance is a distance in the tree's delay, so at ff it shrinks
+    # with the tree, as the intended offsets do.
     scale = {"slow": 1.0, "fast": ratio}
+    tolerance = {corner: args.tolerance * scale[corner] for corner in scale}
 
     # CLOCK TARGETS
     ok = True
@@ -311,7 +316,7 @@ def judge(figures, schedule, args):
             for corner in ("slow", "fast"):
                 wanted = intended * scale[corner]
                 achieved = figures[corner]["groups"][group]["achieved"][label]
-                good = abs(achieved - wanted) <= tolerance
+                good = abs(achieved - wanted) <= tolerance[corner]
                 ok &= good
                 cells[corner] = (wanted, achieved, good)
             served = {corner: figures[corner]["groups"][group]["served"][label] for corner in ("slow", "fast")}
@@ -335,10 +340,10 @@ def judge(figures, schedule, args):
                          f"{slacks[('slow', 'hold')]:.3f} ss {slacks[('fast', 'hold')]:.3f} ff, setup bought "
                          f"{bought:+.3f} ss, hold cost {cost:+.3f} ff, {served['fast']['hold_cells']} hold cells")
     lines.append(f"skew_schedule: {verdict(ok)} ({len(schedule)} groups, every capture pattern matched, tolerance "
-                 f"{tolerance:.3f} ns at both corners with intended offsets scaled by {ratio:.3f} at fast, served "
-                 "paths' setup and hold slack at both corners)")
+                 f"{tolerance['slow']:.3f} ns at slow and {tolerance['fast']:.3f} ns at fast, intended offsets and "
+                 f"tolerance scaled by {ratio:.3f} at fast, served paths' setup and hold slack at both corners)")
     results["skew_schedule"] = ok
-    return lines, results, table
+    return lines, results, table, tolerance
 
 
 def offset_at(corner_figures, group, label, path):
@@ -373,7 +378,8 @@ def write_schedule(path, table, figures, source, tolerance):
             "- An arrival is the late arrival at the clock pin, and a capture group's is the mean of its registers. "
             "The intended arrival is the mean late arrival of the unscheduled core_clk-tree registers "
             f"({means['slow']:.3f} ns at ss and {means['fast']:.3f} ns at ff) plus the schedule's offset, and for a "
-            "macro pin its lag as well. At ff the offset and lag are scaled by the ratio of the two means.",
+            "macro pin its lag as well. At ff the offset and lag are scaled by the ratio of the two means "
+            f"({means['fast'] / means['slow']:.3f}).",
             "- A macro pin serves the paths that its port launches (read data) and captures (address, control and "
             "write data), and the capture registers serve the read paths into them. The path shown is the worst "
             "setup path at ss among them. The setup slack at ss and the hold slack at ff are the worst over them.",
@@ -383,8 +389,9 @@ def write_schedule(path, table, figures, source, tolerance):
             "same way, with the number of hold repair cells on the buffer chains into the pins it clocks. Both are "
             "read from the arrivals without a second timing run, so they leave out any change in common path "
             "pessimism.",
-            f"- The check holds every achieved arrival within {tolerance:.3f} ns of its intended one at both corners, "
-            "half the skew limit among the unscheduled registers. It also requires setup and hold slack on the "
+            f"- The check holds every achieved arrival within {tolerance['slow']:.3f} ns of its intended one at ss, "
+            f"half the skew limit among the unscheduled registers, and within {tolerance['fast']:.3f} ns at ff, the "
+            "same figure scaled by the ratio of the two means. It also requires setup and hold slack on the "
             "served paths at the other corner, and those figures are in the check's summary.", "",
             ".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -407,7 +414,8 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.7)
     parser.add_argument("--max-offset", type=float, default=2.0)
     parser.add_argument("--tolerance", type=float,
-                        help="largest distance of an achieved arrival from its intended one (default: half of "
+                        help="largest distance of an achieved arrival from its intended one at the slow corner, "
+                             "scaled at the fast corner by the ratio of the mean arrivals (default: half of "
                              "--max-skew)")
     parser.add_argument("--source", help="how the table names the database (default: its path)")
     parser.add_argument("--table", type=Path, help="also write the schedule table to this file")
@@ -451,7 +459,7 @@ def main():
 
         data = {corner: run_corner(corner, spefs[corner], args) for corner in ("slow", "fast")}
         figures = {corner: corner_figures(data[corner], schedule) for corner in data}
-        lines, results, table = judge(figures, schedule, args)
+        lines, results, table, tolerance = judge(figures, schedule, args)
     except CheckError as error:
         print(f"clock_checks: ERROR {error}")
         return 2
@@ -461,7 +469,7 @@ def main():
     print("\n".join(lines))
     (args.work / "summary.txt").write_text("\n".join(lines) + "\n")
     written = [args.work / "summary.txt", args.work / "schedule.rst"]
-    write_schedule(written[1], table, figures, args.source or source, args.tolerance)
+    write_schedule(written[1], table, figures, args.source or source, tolerance)
     if args.table:
         try:
             args.table.parent.mkdir(parents=True, exist_ok=True)
