@@ -158,6 +158,17 @@ fails = "bench"
 patch = "tests/faults/coef_reference.patch"
 fails = "bench"
 
+# LONG RUNS
+# RESTARTS saturates after 65,535 order breaks, and at most one break fits in a
+# symbol period, so this run simulates 66 ms. It stands apart from the bench's
+# runs, which gate-level simulation repeats on both netlists.
+[[extra_bench]]
+top = "rxeq_tb"
+files = ["tb/rxeq_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restarts"]
+
 # HAND-OFF VIEWS
 # The committed abstract, timing models and hand-off SDC equal the ones that
 # make views writes from this final database.

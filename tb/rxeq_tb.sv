@@ -254,6 +254,7 @@ module rxeq_tb;
       "reset_afe":                           run_started = 6;
       "reset_min":                           run_started = 7;
       "reset_fifo":                          run_started = 8;
+      "restarts":                            run_started = 9;
       default:                               fatal($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -291,6 +292,12 @@ module rxeq_tb;
   initial begin : minimum_reset_run
     wait (run_started == 7 || run_started == 8);
     run_reset_minimum(run_started == 8);
+    finish_run();
+  end
+
+  initial begin : restarts_run
+    wait (run_started == 9);
+    run_restarts();
     finish_run();
   end
 

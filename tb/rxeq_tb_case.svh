@@ -180,7 +180,7 @@
   bit  play_request = 1'b0;
   bit  playing = 1'b0;
   int  plays_finished = 0;
-  int  idle_mode = 0;                // 0 lost samples, 1 random traffic, 2 whole full-scale symbols
+  int  idle_mode = 0;                // 0 lost samples, 1 random traffic, 2 whole full-scale symbols, 3 order breaks
   int  random_pair = 0;
   bit  probe_armed = 1'b0;
   bit  driven_valid = 1'b0;
@@ -192,6 +192,88 @@
 
   function automatic int mod8(input int value);
     return ((value % 8) + 8) % 8;
+  endfunction
+
+  // ORDER BREAKS
+  // Sample acceptance, run on every captured sample while order_model_on is set.
+  bit order_model_on = 1'b0;
+  bit order_hunting = 1'b1;
+  int order_expected = 0;
+  int order_breaks = 0;              // not saturated
+  int order_symbols = 0;             // whole symbols accepted
+
+  function automatic void order_model(input int position, input int pair);
+    bit start;
+    start = position == 0 && pair == 0;
+    if (order_hunting) begin
+      if (!start) return;
+      order_hunting = 1'b0;
+    end else if (position != order_expected || pair != position % 4) begin
+      order_breaks++;
+      if (!start) begin
+        order_hunting = 1'b1;
+        return;
+      end
+    end
+    order_expected = (position + 1) % 8;
+    if (position == 7) order_symbols++;
+  endfunction
+
+  // Break patterns, one per symbol period:
+  //   0  positions 0 and 1 in order, a wrong pair at position 2, random samples after it
+  //   1  positions 0 and 1 in order, position 2 lost, position 3, random samples after it
+  //   2  positions 0 and 1 in order, the rest lost, so the next position 0 breaks the order
+  //   3  a whole symbol
+  //   4  pair 2 at position 0, random samples after it
+  //   5  nothing
+  // The goal caps the count: with one break left, a pattern that adds exactly one is
+  // chosen, and with none left the periods are empty.
+  int order_goal = 0;
+  int order_kind = 2;
+  int order_period = 0;
+  int order_idle_periods = 0;
+  int order_cycle [0:7] = '{0, 1, 2, 2, 2, 1, 2, 0};
+
+  function automatic int order_pattern_kind();
+    int remaining;
+    remaining = order_goal - order_breaks;
+    if (remaining <= 0) return 5;
+    if (remaining == 1) begin
+      if (order_hunting) return 0;
+      return (order_expected == 0) ? 4 : 2;
+    end
+    if (order_period % 2048 == 1000) return 3;
+    if (order_period % 2048 == 1001 && !order_hunting && order_expected == 0) return 4;
+    return order_cycle[order_period % 8];
+  endfunction
+
+  function automatic logic [27:0] order_pattern_word(input int position);
+    logic [27:0] word;
+    if (position == 0) begin
+      order_kind = order_pattern_kind();
+      if (order_kind == 5) order_idle_periods++;
+      else order_period++;
+    end
+    word = {2'b00, 2'(position % 4), 24'($urandom)};
+    case (order_kind)
+      0: begin
+        if (position < 2) word[26] = 1'b1;
+        if (position == 2) word[26:24] = 3'b111;
+        if (position > 2) word[26:24] = 3'($urandom);
+      end
+      1: begin
+        if (position < 2 || position == 3) word[26] = 1'b1;
+        if (position > 3) word[26:24] = 3'($urandom);
+      end
+      2: if (position < 2) word[26] = 1'b1;
+      3: word[26] = 1'b1;
+      4: begin
+        if (position == 0) word[26:24] = 3'b110;
+        else word[26:24] = 3'($urandom);
+      end
+      default: ;
+    endcase
+    return word;
   endfunction
 
   always @(negedge afe_rst_n) begin
@@ -214,6 +296,7 @@
         model_lock_phase = mod8(afe_edges);
       end
       prev_taken_pair3 = driven_valid && driven_pair == 2'd3;
+      if (order_model_on && model_locked && driven_valid) order_model(mod8(afe_edges - model_lock_phase), driven_pair);
     end else begin
       prev_taken_pair3 = 1'b0;
     end
@@ -249,6 +332,13 @@
       if (model_locked) random_pair = mod8(capture - model_lock_phase) % 4;
       word = {2'b01, 2'(random_pair), 24'($urandom)};
       random_pair = (random_pair + 1) % 4;
+    end else if (idle_mode == 3 && afe_rst_n && afe_edges >= 4) begin
+      if (model_locked) begin
+        word = order_pattern_word(mod8(capture - model_lock_phase));
+      end else begin
+        word = {2'b01, 2'(random_pair), 24'($urandom)};
+        random_pair = (random_pair + 1) % 4;
+      end
     end
     afe_valid <= word[26];
     afe_pair <= word[25:24];

@@ -404,6 +404,54 @@
     wait_init_done("CTRL.INIT beside a coefficient read", 1'b0, INIT_CYCLES + 200);
   endtask
 
+  // Pair 3 tap 71 is the last word a frame reads, and its write-back lands eight edges
+  // later. A read whose AR handshake follows that filter read must return the written-back
+  // word, even when the AR handshake comes one or two edges after it.
+  int direct_reads = 0;
+  int direct_reads_early = 0;
+
+  task automatic read_after_last_frame(input int symbols, input int offset);
+    longint last_read, target;
+    int     index;
+    wait (dec_mode == 1);
+    while (frames_seen < symbols && !replay_finished) @(posedge core_clk);
+    if (frames_seen < symbols) return;
+    last_read = frame_edge0[symbols - 1] + 4 * block_cycles - 1;
+    target = last_read + offset;
+    if (!is_axi_edge(target)) target++;
+    wait_until_edge(target - 5);
+    #1;
+    index = trace_count;
+    record_coef_read(3, 4);
+    if (trace_count == index) return;
+    direct_reads++;
+    if (trace_ar_edge[index] != target)
+      fail($sformatf("read aimed %0d edges after the last filter read had its AR handshake %0d edges after it",
+                     target - last_read, trace_ar_edge[index] - last_read));
+    else if (target - last_read <= 2 && traced_value(symbols, 3, 4) !== traced_value(symbols - 1, 3, 4))
+      direct_reads_early++;
+  endtask
+
+  task automatic direct_read_sweep();
+    int offsets [0:7] = '{1, 1, 1, 1, 0, 3, 6, 10};
+    foreach (offsets[i]) begin
+      int symbols;
+      symbols = 2 + i % 6;
+      reg_write(ADDR_CTRL, 32'h0000_0100);
+      wait_init_done("CTRL.INIT before a read after the last frame", 1'b1, INIT_CYCLES + 200);
+      fork
+        read_after_last_frame(symbols, offsets[i]);
+      join_none
+      replay_and_check(model_lock_phase, 1'b1, symbols, 1'b0, 1'b0, 1'b0);
+      check_trace_records(symbols, 110);
+    end
+    if (direct_reads != 8) fail($sformatf("%0d of 8 reads after the last frame were made", direct_reads));
+    if (direct_reads_early < 4)
+      fail($sformatf("%0d of 4 reads landed 1 or 2 edges after the last filter read of a changed word", direct_reads_early));
+    note($sformatf("%0d coefficient reads after the last frame, %0d of them 1 or 2 edges after its last filter read",
+                   direct_reads, direct_reads_early));
+  endtask
+
   // CTRL.INIT in every part of a running frame: no decision after it, and the replay that
   // follows shows that no write-back of the aborted frame landed after init.
   int inits_in_frames = 0;
@@ -513,6 +561,7 @@
     end
     note($sformatf("coefficient reads across 26 init ends and beside 9 CTRL.INIT writes checked, %0d frames of case short before each",
                    dirty_frames));
+    direct_read_sweep();
     for (int cycle = 0; cycle < 75; cycle += 9) init_in_frame(cycle);
     note($sformatf("%0d CTRL.INIT writes inside running frames aborted them cleanly", inits_in_frames));
     report_case_checks();
@@ -759,4 +808,38 @@
     else
       note($sformatf("%0d core resets of 500 ns and %0d afe resets of 40 ns from random traffic, %0d replays, %0d decisions checked",
                      core_resets, afe_resets, replays_done, decisions_checked));
+  endtask
+
+  // RESTARTS RUN
+  // At most one order break fits in a symbol period, so 65,536 breaks take about 66 ms.
+  task automatic check_order_count(input string what);
+    logic [31:0] expected;
+    int          idle;
+    idle = order_idle_periods;
+    wait (order_idle_periods >= idle + 2);
+    if (order_breaks != order_goal) fatal($sformatf("break patterns gave %0d breaks for a goal of %0d", order_breaks, order_goal));
+    expected = (order_breaks > 32'hFFFF) ? 32'hFFFF : 32'(order_breaks);
+    axi_expect(ADDR_RESTARTS, expected, $sformatf("RESTARTS %s, %0d order breaks", what, order_breaks));
+    axi_expect(ADDR_FRAMES, 32'(order_symbols), $sformatf("FRAMES %s, %0d whole symbols", what, order_symbols));
+    note($sformatf("RESTARTS checked %s: %0d order breaks, %0d whole symbols", what, order_breaks, order_symbols));
+  endtask
+
+  task automatic run_restarts();
+    int goals [0:5] = '{4096, 65534, 65535, 65536, 65537, 65600};
+    watchdog_us = 70000.0;
+    power_up();
+    dec_mode = 2;
+    order_model_on = 1'b1;
+    order_goal = 0;
+    idle_mode = 3;
+    foreach (goals[i]) begin
+      order_goal = goals[i];
+      check_order_count((goals[i] < 65535) ? "below saturation" : "at saturation");
+    end
+    order_model_on = 1'b0;
+    idle_mode = 0;
+    wait_core_edges(200);
+    reg_write(ADDR_CTRL, 32'h0000_0100);
+    wait_init_done("CTRL.INIT after saturation", 1'b1, INIT_CYCLES + 200);
+    check_after_init("CTRL.INIT after saturation");
   endtask
