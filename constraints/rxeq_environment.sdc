@@ -17,6 +17,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 
 # TRANSITION
 # The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets.
-# The flow reads its Liberty without it, and this limit, the cells' own, binds
-# them instead.
+# The flow reads its Liberty with the specification's 0.15 ns in its place,
+# and sign-off holds them to this limit, the cells' own. OpenSTA's
+# set_max_transition takes no pins (STA-0100), so the SRAM transition check
+# holds every SRAM input to 0.15 ns on the final database.
 set_max_transition 1.5 [current_design]

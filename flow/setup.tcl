@@ -17,8 +17,8 @@ set slow_corner ss_100C_1v60
 proc cell_lib {corner} { return $::cell_root/lib/sky130_fd_sc_hd__$corner.lib }
 
 # The SRAM has only a typical view, and its address and mask pins carry a
-# 0.04 ns transition limit that no cell meets. The flow reads a copy without
-# that limit (made by the Makefile) and the SDC sets its own.
+# 0.04 ns transition limit that no cell meets. The flow reads a copy (made by
+# the Makefile) with the specification's 0.15 ns in its place.
 set sram_lib_shipped $sram_root/lib/${sram_master}_TT_1p8V_25C.lib
 set sram_lib $build_dir/lib/${sram_master}_TT_1p8V_25C.lib
 
