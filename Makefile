@@ -32,7 +32,7 @@ SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script $(SRAM_LIB)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/physical.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl $(SRAM_LIB)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/physical.tcl flow/global_place.tcl flow/scan.tcl \
-  flow/power.tcl flow/reports.tcl constraints/rxeq_func.sdc constraints/rxeq_environment.sdc \
+  flow/skew_schedule.csv flow/power.tcl flow/reports.tcl constraints/rxeq_func.sdc constraints/rxeq_environment.sdc \
   constraints/rxeq_crossings.sdc $(SRAM_LIB)
 PLACE_INPUTS := $(BUILD)/3_1_place_gp.odb flow/setup.tcl flow/physical.tcl flow/place.tcl flow/macros.tcl flow/power.tcl \
   flow/reports.tcl constraints/rxeq_func.sdc constraints/rxeq_environment.sdc constraints/rxeq_crossings.sdc \
@@ -40,8 +40,8 @@ PLACE_INPUTS := $(BUILD)/3_1_place_gp.odb flow/setup.tcl flow/physical.tcl flow/
 TIMING_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/timing.tcl flow/reports.tcl constraints/*.sdc $(SRAM_LIB)
 STAGE_SCRIPTS := flow/setup.tcl flow/physical.tcl flow/power.tcl flow/reports.tcl flow/corners.tcl \
   constraints/*.sdc $(SRAM_LIB) $(SRAM_FAST_LIB)
-CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/clocks.tcl flow/skew_schedule.csv $(STAGE_SCRIPTS)
-GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/clocks.tcl flow/clock_tree.tcl flow/skew_schedule.csv $(STAGE_SCRIPTS)
+GLOBAL_ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/clocks.tcl flow/clock_tree.tcl $(STAGE_SCRIPTS)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
 REPAIR_INPUTS := $(BUILD)/5_route.odb flow/eco_repair.tcl $(STAGE_SCRIPTS)
 ELECTRICAL_INPUTS := $(BUILD)/5_2_repair.odb flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl $(STAGE_SCRIPTS)
@@ -52,9 +52,9 @@ ECO_INPUTS := $(BUILD)/5_4_setup.odb flow/eco.tcl flow/eco_electrical.tcl flow/e
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
-  flow/macros.tcl scripts/check_floorplan.tcl
+  flow/skew_schedule.csv flow/macros.tcl scripts/check_floorplan.tcl
 
-.PHONY: all ci ci-function ci-flow repair signoff views views-update check-views clock-checks hold-share scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
+.PHONY: all ci ci-function ci-flow repair signoff views views-update check-views clock-checks hold-share sram-transitions scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
   electrical setup eco final final_timing gds early clean FORCE
 all: synth floorplan global_place place timing check images cts global_route route repair electrical setup eco final final_timing gds
 
@@ -156,11 +156,11 @@ define replace_if_changed
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The SRAM's Liberty without the 0.04 ns transition limit of its address and
-# mask pins; the SDC limits them instead.
+# The SRAM's Liberty with the specification's 0.15 ns input transition limit
+# in place of the 0.04 ns of its address and mask pins, which no cell meets.
 $(SRAM_LIB): $(KEYS)/sram_lib
 	@mkdir -p $(dir $@)
-	sed '/max_transition *: *0\.04 *;/d' $(SHIPPED_SRAM_LIB) > $@.new
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.15 ;/' $(SHIPPED_SRAM_LIB) > $@.new
 	$(replace_if_changed)
 
 # The fast corner reads the same view under another library name, since a
@@ -206,7 +206,15 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/global_route
 	ROUTE_STEP=global /usr/bin/time -f "time global_route %e s" $(ROUTE_OPENROAD) flow/route.tcl 2>&1 \
 	  | tee $(LOGS)/5_1_grt.log
 
-$(BUILD)/5_route.odb: $(KEYS)/route $(SRAM_LEF)
+# The clock check judges the tree on global routing's parasitics, and
+# detailed routing starts only if it passes.
+$(REPORTS)/5_1_grt_clocks.txt: $(BUILD)/5_1_grt.odb
+	$(PYTHON) scripts/clock_checks.py --database $< --spef-slow $(BUILD)/5_1_grt_estimate.spef \
+	  --spef-fast $(BUILD)/5_1_grt_estimate.spef --schedule flow/skew_schedule.csv --work $(BUILD)/checks/clocks_grt \
+	  --source "the global-routed database with global routing's estimated parasitics" 2>&1 | tee $@.new
+	mv $@.new $@
+
+$(BUILD)/5_route.odb: $(KEYS)/route $(SRAM_LEF) $(REPORTS)/5_1_grt_clocks.txt
 	ROUTE_STEP=detailed /usr/bin/time -f "time route %e s" $(ROUTE_OPENROAD) flow/route.tcl 2>&1 \
 	  | tee $(LOGS)/5_route.log
 
@@ -351,7 +359,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # read the sign-off run's extracted parasitics.
 SIGNOFF_OUT ?= build/signoff/rxeq
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS := check scan-shift four-state clock-checks hold-share check-views
+PROJECT_CHECKS := check scan-shift four-state clock-checks hold-share sram-transitions check-views
 signoff: all views
 	@status=0; \
 	signoff run signoff/rxeq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -371,6 +379,14 @@ clock-checks:
 hold-share:
 	$(PYTHON) scripts/hold_share.py --database $(BUILD)/6_final.odb --work build/checks/hold_share \
 	  --table $(VIEWS)/rxeq_hold_share.rst
+
+# Every SRAM input but the clocks, at ss, tt and ff on the sign-off run's
+# extracted parasitics.
+SRAM_TRANSITIONS_WORK ?= build/checks/sram_transitions
+sram-transitions:
+	$(PYTHON) scripts/sram_transitions.py --database $(BUILD)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
+	  --liberty $(SRAM_LIB) --work $(SRAM_TRANSITIONS_WORK) --table $(REPORTS)/sram_transitions.rst \
+	  --source "the final database with sign-off's extracted parasitics"
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/rxeq.toml --early $(BUILD)/3_place.odb --out build/flow-early

@@ -3,8 +3,9 @@ Design review
 
 Before design work the plan was reviewed against the requirements, by
 working concrete cases through it until they failed. Each finding below is
-such a failing case. A second review of the plan added the cases S1 to S5. The table gives each case, its severity, the fix and what
-covers it. Bench runs are named by their plusargs (``test=NAME``).
+such a failing case. A second review of the plan added the cases S1 to S5,
+and a review of the clock distribution for release 1.1 added R18 to R23. The
+table gives each case, its severity, the fix and what covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,56 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Programmable leakage, rounded toward zero, before the dithered
        rounding, and saturation of the result.
      - model unit check of the leakage rounding; bit-exact bench runs
+   * - R18
+     - Four levels of bisection give 16 taps, not about 100, and each would
+       drive 0.22 pF of pins and 0.29 pF of wire.
+     - serious
+     - Each level's groups come from its loads: a set over its level's
+       limit is cut into as many groups as its load is limits, at weighted
+       medians, and again where a group is still over. The specification's
+       stage table gives each level's count and load.
+     - the clock tree stage's table of every distribution buffer with its
+       load, and its stop on a net over its limit
+   * - R19
+     - The root and the first split cannot meet 0.12 pF, and the tree lands
+       near 3.8 ns after extraction.
+     - serious
+     - The buffer at the pin is the root. Its trunk runs to the first
+       split's buffers, which stand together at the median of the level
+       below, so the trunk carries one stem and each first-split net its own
+       sector, at up to 0.30 pF.
+     - stage table; the clock tree stage's stop at 3.0 ns with placement
+       parasitics
+   * - R20
+     - A clock gate in a tap's place takes 0.67 to 0.73 ns and passes 0.5 ns
+       of slew, so gated flops reach 3.7 to 3.8 ns after routing.
+     - serious
+     - Each gate drives only clkbuf_16 buffers beside it (at most 0.05 pF),
+       which serve as its subtree's third level. The gate takes the second
+       level's place on a first-split buffer of its own, and the gated path
+       is budgeted beside the ungated one.
+     - stage table; the clock tree stage's arrivals by kind of path
+   * - R21
+     - The register bank passes two gates in series, a stage more than any
+       other flop.
+     - serious
+     - The axi_clk gate stands at the second level and the bank gate in a
+       tap's place, so the bank's flops pass both gates in the same number
+       of stages.
+     - stage table's doubly gated path; the clock tree stage's arrivals by
+       kind of path; clock check
+   * - R22
+     - Cloning the divider gate breaks the axi_clk and axi_clk_out
+       definitions, or clocks AXI flops every core cycle.
+     - serious
+     - No clock gate is cloned. The tree script moves each gate to the mean
+       of its taps and builds its subtree from there.
+     - sign-off's equivalence, register match and AXI port timing
+   * - R23
+     - The met5 straps run east to west, so a trunk running north on met5
+       crosses 32 of them.
+     - minor
+     - The trunk and the first split's nets route at double width and
+       spacing on the clock layers (met3 to met5), where the northward runs
+       take met4, the vertical layer.
+     - the routed trunk's layers in the run record

@@ -346,6 +346,51 @@ ports never meet on one word. A direct coefficient read on port 1 is issued
 only when the engine and the write-back pipeline have been idle for longer than
 the write-back latency, and a frame start is held off for that cycle.
 
+SRAM input transitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's view is characterized up to 0.04 ns of input transition and
+limits its address and mask pins to that, which no cell meets. Every SRAM
+input other than the clocks (address, mask, data, chip select and write
+enable) is therefore held to 0.15 ns at ss, tt and ff, measured between 10%
+and 90% of the swing as the view measures it. The cells' views measure
+between 20% and 80%, so the same edge counts a third more at the macro's
+pin. The clock pins keep the clock tree's slew limit.
+
+The limit comes from what the buffer beside each pin drives. Every SRAM input
+has a buf_4 placed 12 um off the macro's edge, which drives the 6.9 fF pin and
+up to about 20 um of wire (16 um is the median in run 009), 11 fF in all at
+0.2 fF/um of extracted wire. From the kit's ss Liberty a buf_4 gives 0.076 ns
+(20% to 80%) into 11 fF with an input edge of up to 0.22 ns, and 0.106 ns with
+one at the design's 1.5 ns limit. That is 0.101 and 0.141 ns at the macro's
+pin, so a buf_4 beside its pin meets 0.15 ns whatever its input. A buffer
+100 um away (30 fF) does not.
+
+The limit also bounds how far the macro's tables are extrapolated. Its setup,
+hold and clock-to-output tables stop at 0.04 ns of transition at both the
+data and the clock pin, and they are flat, so the timer carries the last
+values (0.103 ns setup, -0.056 ns hold) to any slower edge. The macro's setup,
+hold and clock-to-output times beyond 0.04 ns are thus extrapolated, and every
+timing figure at the macro's pins is an estimate. A real register moves with
+its data edge. We take the kit's dfxtp_1 as a stand-in for the macro's input
+registers. At tt its setup time grows by up to 0.44 ns and its hold time falls
+by up to 0.42 ns for each ns of data transition (20% to 80%), which is 0.33 ns
+for each ns measured between 10% and 90%. At 0.15 ns the error is at most
+0.33 x (0.15 - 0.04) = 0.036 ns, inside the 50 ps hold uncertainty, and the
+setup paths into the macros keep several ns of slack (section "Clock tree and
+skew schedule").
+
+The SRAM transition check holds the limit on the final database with
+sign-off's extracted parasitics, one corner a session. The SDC cannot carry
+it, because OpenSTA's set_max_transition takes no pins. The flow reads the
+macro's view with 0.15 ns in place of the 0.04 ns on the address and mask
+pins, so its repair holds those pins to the limit. The data, chip select and
+write enable pins have no limit in the view and rely on the buf_4 beside
+each pin, and sign-off's electrical check holds every SRAM input to the
+design's 1.5 ns only. Run 009 misses the limit at ss on 15 address pins (addr1[1] to addr1[3]
+of seven macros), whose buf_4 sits 92 to 111 um from the pin, at up to
+0.194 ns. At tt and ff every pin meets it (0.114 and 0.081 ns at worst).
+
 Clocks
 ------
 
@@ -403,7 +448,16 @@ scan_en = 1, 25 MHz) the axi_clk gate is held open, the reset synchronizers
 pass core_rst_n and afe_rst_n straight through and both resets are held
 inactive, so shifting never resets a chain. No chain crosses a clock domain or
 ends on a synchronizer's first stage. The scan ports stand in the RTL with
-scan_out tied low, and the flow stitches the chains.
+scan_out tied low, and the flow stitches the chains after global placement.
+The core flops are dealt to chains 0 to 7 by their bearing from the scan
+ports on the south edge, in equal numbers with the remainder in chain 7, so
+that each chain covers a sector that reaches its ports. Each chain runs from
+scan_in over a short path through its sector to a tail flop near scan_out,
+which drives at most two other pins. The capture flops of each skew schedule
+group run unbroken in one chain, so a group's offset would step the shift
+clock only where the chain enters and leaves the group. No lockup latch is
+needed while every offset is 0, but a group given a late offset would need
+one ahead of its first flop.
 
 Functional clock gates are ``rxeq_clock_gate`` instances with their test enable
 on scan_en: the update datapath of each lane, enabled while an update is in
@@ -512,62 +566,133 @@ database and rest on the macro's typical view alone.
 Clock tree and skew schedule
 ----------------------------
 
-One core_clk tree starts at the south-edge pin and is rooted at the centre
-of its sinks, (1.29 mm, 1.28 mm), which is 0.3 mm north east of the L's area
-centroid (1.08 mm, 1.08 mm), because the lanes' logic gathers at the inner
-corner (run 006; run 008 puts the root at (1.287 mm, 1.276 mm)). A buf_16 at the pin drives the trunk up to the root. The
-trunk, from the pin down to where the arms split, routes at double width and
-spacing. Flops outside the skew schedule see at most 3.5 ns of insertion
-delay, to match the deframer, and 0.7 ns of skew. axi_clk branches off
-through its gate in the clock unit and is forwarded on axi_clk_out. afe_clk
-has its own small tree from the notch.
+One core_clk tree starts at the south-edge pin and reaches every flop
+through six stages: the port buffer (the root), the first split, a second
+level, a third level, a tap and a leaf. Flops outside the skew schedule see
+at most 3.5 ns of insertion delay at ss, to match the deframer, and 0.7 ns
+of skew. axi_clk branches off through its gate in the clock unit and is
+forwarded on axi_clk_out. afe_clk has its own small tree from the notch,
+built by the stock builder.
 
-The tree is sized from its loads. Sign-off allows 150 ps of slew at every
-clock pin at typical, and we build for 130 ps with placement parasitics, so
-that extraction has a fifth in hand. From the kit's typical Liberty a
-clkbuf_16 reaches 100 ps of output slew at 0.08 pF and 150 ps at 0.13 pF,
-and a clkbuf_8 150 ps at 0.08 pF. Every clock pin is therefore driven by a
-clkbuf_16 loaded with at most 0.08 pF. A flop's clock pin is 1.8 to 2.4 fF,
-and a leaf's wire over a cluster of diameter D holding N flops is about
-0.75 D sqrt(N) plus a 30 um stem, at 0.2 fF/um. N = 16 and D = 60 um give
-32 fF of pins and 42 fF of wire, 74 fF in all. The levels above the leaves
-are buf_16, the fastest stage at ss, and each drives at most 800 um of wire,
-which at 0.15 fF/um on met4 is about 0.12 pF. The builder clusters twice, so
-that a branch above the leaves drives a few leaves only.
-Each clock gate's output feeds leaves of the same size, and the SRAM clock
-pins are driven by clkbuf_16 or buf_16 beside the pin.
+The tree is built by the flow's own script from the placed flops, from the
+leaves up. Each level groups the nodes below it: a set whose net would be
+over the level's load limit is cut into as many groups as its load is
+limits, at weighted medians along the longer side, and a group still over
+the limit is cut again. Each group's buffer stands at the mean of its
+group. A net's load is its pins plus 0.151 fF/um of wire, the flow's clock
+wire estimate, over a Steiner length from the pins' half perimeter. The
+partition aims at 90% of each limit, since the estimate can fall short of
+the placed one, and a net still over its limit after placement is cut in
+two by a copy of its driver.
 
-The insertion budget, at ss with placement parasitics, is below. Routing and
-extraction added about 0.4 ns in run 007, so 3.2 ns here leaves the 3.5 ns
-target met.
+The first split's buffers stand together at the median of the second level,
+where the trunk from the pin ends. The trunk is seen by every flop, so it
+carries one stem of about 1.2 mm and the pins of the first split, and each
+first-split net carries its own sector of the L. A far sector whose net is
+over its limit even so has its second-level buffer moved back along the
+branch, so that the two levels share the distance.
+
+A functional clock gate (sdlclkp_4) is weak, so it drives only clkbuf_16
+buffers beside it, at most 0.05 pF, which serve as the third level of its
+subtree. Each lane's update gate and the axi_clk gate stand at the second
+level, each on a first-split buffer of its own whose light net pays back
+the gate's slower stage. The register bank's gate stands in a tap's place
+under the axi_clk gate, so the bank's flops pass both gates in six stages.
+No gate is cloned, because axi_clk and axi_clk_out are defined on the one
+divider gate (design review, R22). The port buffer of axi_clk_out hangs on
+a tap's net among the AXI flops' leaves, so that axi_clk_out leaves with
+their clock.
+
+The stage table below gives each level at its load limit, with the delay
+and output slew from the kit's ss Liberty, stage by stage from the root
+(wire resistance not included). The sinks are 7,726 unscheduled flops
+(5,097 ungated, 2,582 behind the four lane gates and 47 behind both the
+axi_clk and the bank gate), the capture flops of the twelve schedule
+groups, the 16 SRAM clock pins and the gates. A leaf holds at most 16 flops
+within 100 um and 0.08 pF, which keeps the clock pins under 150 ps of slew
+at typical. The lane logic packs 16 flops into that span, the sparse arms
+fewer, so there are about 850 leaves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Cell
-     - Budget at ss
-   * - port buffer and trunk to the root (1.3 mm)
+   * - Level
+     - Cell, ungated
+     - Load limit
+     - Count
+     - Ungated path
+     - Lane gated path
+     - Bank path
+   * - root and trunk
      - buf_16
-     - 0.45 ns
-   * - root
-     - buf_16
-     - 0.30 ns
-   * - distribution, four levels of up to 800 um
-     - buf_16
-     - 1.20 ns
-   * - clock gate, on a gated branch in place of one level
-     - sdlclkp_4
-     - 0.40 ns
-   * - leaf with its wire to the clock pins
+     - 0.40 pF
+     - 1
+     - 0.37 pF, 0.56 ns
+     - same
+     - same
+   * - first split
+     - buf_16 (buf_12 above a gate)
+     - 0.30 pF
+     - about 17
+     - 0.30 pF, 0.65 ns
+     - 0.15 pF, 0.52 ns
+     - 0.15 pF, 0.52 ns
+   * - second level
+     - buf_16, or the gate
+     - 0.20 pF, a gate 0.05 pF
+     - about 20 and 5 gates
+     - 0.20 pF, 0.52 ns
+     - lane gate, 0.05 pF, 0.53 ns
+     - axi_clk gate, 0.02 pF, 0.43 ns
+   * - third level
+     - buf_16, clkbuf_16 beside a gate
+     - 0.12 pF
+     - about 70
+     - 0.12 pF, 0.38 ns
+     - 0.12 pF, 0.42 ns
+     - 0.12 pF, 0.37 ns
+   * - tap
+     - buf_12
+     - 0.12 pF
+     - about 180
+     - 0.12 pF, 0.36 ns
+     - 0.12 pF, 0.36 ns
+     - bank gate, 0.05 pF, 0.51 ns
+   * - leaf
      - clkbuf_16
-     - 0.40 ns
-   * - total at an ungated flop
+     - 0.08 pF
+     - about 850
+     - 0.08 pF, 0.37 ns
+     - 0.08 pF, 0.37 ns
+     - 0.05 pF, 0.35 ns
+   * - arrival at the flops
      -
-     - 2.35 ns
-   * - limit at placement
      -
-     - 3.2 ns
+     -
+     - 2.84 ns
+     - 2.76 ns
+     - 2.73 ns
+
+The three paths lie within 0.11 ns of each other at their limits. Most nets
+sit below their limits, and the script then balances the tree by delay
+alone: from the taps up, a buffer whose whole subtree arrives more than
+0.09 ns before the latest flop takes the next slower cell of its level's
+ladder (buf_16, buf_12, clkbuf_16, buf_8, clkbuf_8, then clkbuf_4 and the
+clock delay buffers at the taps and the third level), and takes its old
+cell back if its subtree would then arrive later than the latest flop did
+before the balance, less 0.04 ns. The buffers beside a gate keep their
+clkbuf_16.
+
+The clock tree stage writes a table of every distribution buffer (level,
+cell, load, input slew and delay at ss), and the flow stops there if a net
+is over its level's limit, the latest unscheduled flop arrives later than
+3.0 ns at ss with placement parasitics, or their skew exceeds 0.5 ns.
+Routing and extraction added 0.35 to 0.40 ns to the insertion in runs 007
+to 010, so 3.0 ns leaves the 3.5 ns target met. The project's clock check
+judges the tree again on global routing's parasitics, and detailed routing
+starts only if it passes. The trunk and the first split's nets route at
+double width and spacing on the clock layers (met3 to met5), where their
+northward runs take met4, the vertical layer, and cross no met5 strap.
 
 The macros return read data after the falling edge, so a read has half a
 period at ss and is registered at once. The SRAM model drops its read data
@@ -582,29 +707,29 @@ The check removes the pessimism of the path that both clocks share, since
 OCV cannot separate a clock from itself. The tree is built to meet the
 rule. The capture flops of each macro port hang on group buffers of their
 own (clkbuf_16, at most 8 flops each, in order along the macro's edge),
-where the leaf that held most of them hangs. Each macro clock pin hangs at
-the same level through a chain of three strong lag buffers beside the pin,
-one stage more than the group's own, so that the pin follows its capture
-flops by two stages. At placement that lag was 0.45 to 0.47 ns at ss (run
-008, tree session). The rule needs the capture flop's hold time, 50 ps and
-the OCV of the unshared part at ff, and a weaker cell on the pin would break
-the slew limit. The read path pays the lag out of the 3.3 ns of slack it
-had at ss on the run 005 database, and the address and data pins pay it in
-hold buffers at ff.
+which join the leaves, so that a group hangs on a tap near its macro at the
+leaves' depth. Each macro clock pin hangs on a tap's net through a chain of
+three strong lag buffers beside the pin, one stage more than the group's
+own, so that the pin follows its capture flops by two stages. At placement
+that lag was 0.45 to 0.47 ns at ss (run 008, tree session). The rule needs
+the capture flop's hold time, 50 ps and the OCV of the unshared part at ff,
+and a weaker cell on the pin would break the slew limit. The read path pays
+the lag out of its setup slack (at least 5.06 ns at ss on run 009), and the
+address and data pins pay it in hold buffers at ff.
 
 A skew offset moves a macro clock pin (clk0 or clk1) together with the
 capture flops of that port, by at most 2.0 ns either way. Offsets are chosen
 only from placed paths that need them (write-back and address setup), each
 with its hold cost at the fast corner, because every offset adds hold
-buffers on the macro's address and data pins. Flops that share an offset sit
-together in their scan chain. The schedule is one table that drives the clock
+buffers on the macro's address and data pins. The capture flops of each
+group run unbroken in one scan chain, and the floorplan check holds them to
+it. The schedule is one table that drives the clock
 tree script: flow/skew_schedule.csv gives each group (a macro's port or
 ports and their capture flops), the group's offset from the mean arrival of
 the unscheduled flops and the macro pins' lag behind the group, both at ss.
-The schedule has twelve groups, all at offset 0, because no placed path
-needs one: the read stage had 3.3 ns of slack at ss and the address and
-write-data pins about 10 ns on the run 005 database, and after routing every
-served path kept at least 3.57 ns of setup slack (run 007). Offsets come from
+The schedule has twelve groups, all at offset 0, because no path needs
+one: on run 009 the read paths kept at least 5.06 ns of setup slack at ss
+and the address, control and write-data pins 10.34 ns. Offsets come from
 the level at which a group hangs and from the number of lag stages. The tree
 script moves a group up a level where it is more than 0.35 ns late, and
 swaps its buffers between clkbuf_16 and buf_16 (about 0.05 ns) for the last
@@ -612,24 +737,36 @@ step. Each row of the table also gives the reason for its offset and lag.
 The schedule check reports intended against achieved arrivals at both
 corners with the slack of each served path.
 
-The check holds every achieved arrival within 0.35 ns of its intended one at
-both corners, a figure taken from the paths that the rows serve. A group at
-offset 0 is clocked with the unscheduled flops at the other end of its paths
-(its lane's address, write-data and multiplier registers), and those paths,
-like every stage, are budgeted for the 0.7 ns of skew allowed among
-unscheduled flops. Centred on their mean arrival, that window reaches
-0.35 ns either way, so a row inside it spends no skew that its paths were
-not budgeted for. A macro pin's intended arrival adds its lag and is held
-to the same tolerance, while the order of the pin and its capture flops is
-judged by the capture-order rule above, with OCV at both corners. On run 009 the
-read paths kept at least 5.06 ns of setup slack at ss and the address and
-write-data pins 10.5 ns, far more than the tolerance. An arrival 0.35 ns
-late costs hold at ff on the address and write-data pins, which the hold
-repair pays in cells that the table counts (design review, R14). Up to
-run 009 the check held 0.15 ns at ss and 0.10 ns at ff, figures that no
-path called for, and 16 of the 28 arrivals of run 009 missed them. The
-tolerance is not scaled at ff, since the skew limit is the same there, so
-the ss corner is the one that binds.
+The check holds every achieved arrival within 0.35 ns of its intended one
+at ss, a figure taken from the paths that the rows serve. A group at
+offset 0 is clocked with the unscheduled flops at the other end of its
+paths (its lane's address, write-data and multiplier registers), and those
+paths, like every stage, are budgeted for the 0.7 ns of skew allowed among
+unscheduled flops. Centred on their mean arrival, that window reaches 0.35
+ns either way, so a row inside it spends no skew that its paths were not
+budgeted for. A macro pin's intended arrival adds its lag and is held to
+the same tolerance, while the order of the pin and its capture flops is
+judged by the capture-order rule above, with OCV at both corners. At ff
+every delay in the tree is shorter, so the check scales the intended
+offsets and lags, and the tolerance with them, by the ratio of the
+unscheduled flops' mean arrivals at ff and at ss, measured on the database
+it judges. A row is then held to the same share of the skew window at both
+corners. On run 009 the means are 1.314 ns at ff and 3.577 ns at ss, a
+ratio of 0.367, which gives 0.129 ns at ff, and the tree's skew and latest
+arrival scale alike (0.366 and 0.368). The served paths give no better
+scale, because their SRAM arcs come from its one typical view at both
+corners. An unscaled 0.35 ns at ff stood for about 0.95 ns at ss, so a row
+set 1.0 ns off passed there. The macro pins' offsets scale by 0.35 to 0.42
+on run 009, mostly more than the tree's 0.367, so they use more of the
+tolerance at ff than at ss. The closest is history0's clk1, +0.290 ns from
+its intended arrival at ss and +0.128 ns at ff, within 1 ps of the
+tolerance. On run 009 the read paths kept at least 5.06 ns of setup slack
+at ss and the address, control and write-data pins 10.34 ns, far more than
+the tolerance. A late arrival costs hold at ff on the address and
+write-data pins, which the hold repair pays in cells that the table counts
+(design review, R14). Up to run 009 the check held 0.15 ns at ss and 0.10
+ns at ff, figures that no path called for, and 16 of the 28 arrivals of
+run 009 missed them.
 
 Budgets
 -------

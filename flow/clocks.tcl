@@ -15,7 +15,7 @@ set clock_group_size 8                  ;# capture registers spread along a macr
 set clock_buffer_distance 800           ;# um of wire a tree stage drives
 set clock_max_leaf_load 0.09e-12       ;# F, above which a leaf is split
 set clock_max_branch_loads 6            ;# buffers a branch above the leaves drives
-set clock_trunk_levels 3                ;# port to root, root to the arms, the arms
+set clock_trunk_levels 2                ;# the trunk and the first split's nets
 set skew_schedule flow/skew_schedule.csv
 
 # SRAM CLOCKS

@@ -5,6 +5,7 @@ source $flow_dir/power.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/clock_tree.tcl
 set_thread_count $route_thread_count
 set reports $build_dir/reports
 
@@ -23,63 +24,43 @@ delete_generated_clock [get_clocks axi_clk_out]
 set start [clock seconds]
 detach_sram_clocks
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -sink_clustering_levels 2 -repair_clock_nets -apply_ndr none
+set schedule [read_skew_schedule $skew_schedule]
+set groups [build_core_tree $schedule]
+puts "clocks: core_clk tree built in [expr {[clock seconds] - $start}] s, [dict size $tree_nets] nets"
+
+# afe_clk has a tree of its own from the notch, which the stock builder
+# serves as in release 1.0.
+clock_tree_synthesis -clk_nets afe_clk -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+  -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -sink_clustering_levels 2 -repair_clock_nets -apply_ndr none
 puts "time clock_tree_synthesis [expr {[clock seconds] - $start}] s"
-
-# The builder puts a buffer between each clock and its register tree, which
-# drives only the tree's first buffer and costs a stage.
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_regs_* [$inst getName]]} continue
-  if {[llength [[[$inst findITerm X] getNet] getITerms]] != 2} continue
-  puts "clocks: [$inst getName] removed"
-  remove_chain_buffer $inst
-}
-
-# PORT
-# The port's driver cannot drive the wire up to the tree's root quickly, so a
-# clock buffer takes over right at the pin.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-insert_clock_buffer [[$block findNet core_clk] getITerms] clock_port \
-  [list [ord::microns_to_dbu $port_x] [ord::microns_to_dbu 14.0]] $clock_root_buffer
-puts "clocks: port buffer clock_port at $port_x 14.0"
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# BALANCE
-# Port budgets count from the tree's mean arrival, so the SDC is read again
-# now that the tree exists, and once more after the branches move.
-set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
 puts [move_stray_registers]
 puts [split_heavy_branches $clock_max_branch_loads]
 estimate_parasitics -placement
 puts [split_heavy_leaves $clock_max_leaf_load]
-detailed_placement
-estimate_parasitics -placement
-foreach round {1 2 3} {
-  puts [balance_gated_branches core_clk]
-  estimate_parasitics -placement
-}
-set balance [balance_gated_branches core_clk 0]
-puts $balance
 
-# SKEW SCHEDULE
-set schedule [read_skew_schedule $skew_schedule]
-set groups [build_skew_schedule $schedule]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+set ::clock_tree_built 1
+read_constraints constraints/rxeq_func.sdc
 estimate_parasitics -placement
+puts [split_over_limit]
+estimate_parasitics -placement
+
+# SKEW SCHEDULE
 foreach round {1 2 3 4} {
   puts [trim_group_offsets $schedule $groups core_clk]
   estimate_parasitics -placement
   set groups [trim_skew_schedule $schedule $groups]
   estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+set balance [balance_tree core_clk 10]
+puts $balance
 puts [report_skew_schedule $groups core_clk]
 
 detailed_placement
@@ -87,15 +68,36 @@ connect_supplies
 estimate_parasitics -placement
 set tree_figures [report_tree_figures core_clk]
 puts $tree_figures
+lassign [tree_table] tree_rows tree_over
+write_tree_table $reports/4_cts_tree.txt $tree_rows
+set tree_summary [tree_summary $tree_rows]
+puts $tree_summary
+set tree_paths [tree_paths core_clk]
+puts $tree_paths
 write_db $build_dir/4_1_cts_tree.odb
+
+# LIMITS
+# The tree goes no further than this stage if a net is over its level's
+# load, or the unscheduled registers are later than 3.0 ns or spread by more
+# than 0.5 ns at ss with placement parasitics.
+lassign [unscheduled_arrivals core_clk] latest earliest
+set misses $tree_over
+if {$latest > $tree_latest_limit} { lappend misses [format "latest register %.3f ns over %.1f" $latest $tree_latest_limit] }
+if {$latest - $earliest > $tree_skew_limit} {
+  lappend misses [format "skew %.3f ns over %.1f" [expr {$latest - $earliest}] $tree_skew_limit]
+}
+if {[llength $misses]} { puts "clocks: the tree misses its limits: [join $misses {; }]" }
 if {[info exists ::env(TREE_ONLY)]} { exit }
+if {[llength $misses]} { error "clocks: tree limits missed" }
 
 # REPAIR
 read_constraints constraints/rxeq_func.sdc
 estimate_parasitics -placement
 set out [open $reports/4_cts.txt w]
 puts $out $balance
+puts $out $tree_summary
 puts $out $tree_figures
+puts $out $tree_paths
 puts $out [corner_summary func tree]
 puts [corner_summary func tree]
 

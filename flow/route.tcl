@@ -86,7 +86,9 @@ if {$step eq "global"} {
   puts "time repair_antennas [expr {[clock seconds] - $start}] s"
 
   # FIGURES
-  estimate_parasitics -global_routing
+  # The clock check judges the tree on these parasitics before detailed
+  # routing starts.
+  estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt_estimate.spef
   puts $out [corner_summary func+test repaired]
   read_constraints constraints/rxeq_func.sdc
   puts $out [corner_summary func repaired]
