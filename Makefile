@@ -209,8 +209,8 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/global_route
 # The clock check judges the tree on global routing's parasitics, and
 # detailed routing starts only if it passes.
 $(REPORTS)/5_1_grt_clocks.txt: $(BUILD)/5_1_grt.odb
-	$(PYTHON) scripts/clock_checks.py --database $< --spef-slow $(BUILD)/5_1_grt_estimate.spef \
-	  --spef-fast $(BUILD)/5_1_grt_estimate.spef --schedule flow/skew_schedule.csv --work $(BUILD)/checks/clocks_grt \
+	$(PYTHON) scripts/clock_checks.py --database $< --spef-slow $(BUILD)/5_1_grt_estimate_slow.spef \
+	  --spef-fast $(BUILD)/5_1_grt_estimate_fast.spef --schedule flow/skew_schedule.csv --work $(BUILD)/checks/clocks_grt \
 	  --source "the global-routed database with global routing's estimated parasitics" 2>&1 | tee $@.new
 	mv $@.new $@
 

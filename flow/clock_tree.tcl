@@ -26,6 +26,7 @@ set tree_levels {
   second       {sky130_fd_sc_hd__buf_16 0.20}
   first        {sky130_fd_sc_hd__buf_16 0.30}
   gated_first  {sky130_fd_sc_hd__buf_12 0.30}
+  group_tap    {sky130_fd_sc_hd__buf_16 0.25}
   root         {sky130_fd_sc_hd__buf_16 0.40}
 }
 set tree_gate_net 0.05
@@ -160,7 +161,7 @@ proc build_level {groups level {at {}}} {
   set master [[ord::get_db] findMaster [level_master $level]]
   set built {}
   foreach group $groups {
-    set label [string map {gated_ {}} $level]
+    set label [string map {gated_ {} group_ {}} $level]
     set name clock_${label}_[incr ::tree_count]
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -170,6 +171,7 @@ proc build_level {groups level {at {}}} {
     lassign [expr {$at eq "" ? [node_centre $group] : $at}] x y
     place_centred $inst $x $y
     dict set ::tree_nets [$net getName] $label
+    dict set ::tree_limits [$net getName] [level_limit $level]
     lappend built [iterm_node [$inst findITerm A]]
   }
   return $built
@@ -230,9 +232,12 @@ proc clock_gates {net} {
 
 # CAPTURE GROUPS
 # Each skew schedule row's capture registers take group buffers of their own
-# (at most 8 registers each, in order along the macro's edge), which join
-# the leaves, and each of its macro clock pins a chain of lag buffers beside
-# the pin, whose head joins the taps' loads.
+# (at most 8 registers each, in order along the macro's edge), and each of
+# its macro clock pins a chain of lag buffers beside the pin. One tap of the
+# row's own drives the group buffers and the chains' heads, so that the
+# capture registers and their macro's pins part only below it, and OCV acts
+# on their short unshared paths alone (capture order). The tap is a buf_16,
+# since its net spans the macro, and a group never moves up past it.
 proc schedule_nodes {rows} {
   set block [ord::get_db_block]
   set nodes {}
@@ -244,6 +249,7 @@ proc schedule_nodes {rows} {
     set macro [db_instances [list [dict get $row macro]]]
     if {[dict get $row offset_ns] != 0} { error "clocks: group $name asks for an offset, which the tree script does not build" }
     set buffers {}
+    set row_nodes {}
     set index 0
     foreach chunk [location_chunks $captures $::clock_group_size] {
       set chunk_nodes {}
@@ -258,8 +264,9 @@ proc schedule_nodes {rows} {
       drive_nodes $net $chunk_nodes
       place_centred $buffer {*}[node_centre $chunk_nodes]
       dict set ::tree_nets [$net getName] leaf
+      dict set ::tree_limits [$net getName] [level_limit leaf]
       lappend buffers $buffer
-      lappend nodes [iterm_node [$buffer findITerm A]]
+      lappend row_nodes [iterm_node [$buffer findITerm A]]
     }
     set stages {}
     foreach pin [dict get $row pins] {
@@ -271,9 +278,11 @@ proc schedule_nodes {rows} {
       for {set stage 1} {$stage <= $count} {incr stage} {
         insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage [pin_centre $iterm] $::tree_lag_master
       }
-      lappend nodes [iterm_node [[$block findInst clock_lag_${name}_${pin}_1] findITerm A]]
+      lappend row_nodes [iterm_node [[$block findInst clock_lag_${name}_${pin}_1] findITerm A]]
       dict set stages $pin $count
     }
+    lappend nodes {*}[build_level [list $row_nodes] group_tap]
+    dict set ::moved_groups $name 1
     lappend groups [list $name $macro $captures $stages $buffers]
   }
   return [list $nodes $groups $captured]
@@ -293,12 +302,14 @@ proc gate_subtree {gate taps} {
   set gate_buffers [build_groups $taps gated_third [list $x $y]]
   drive_nodes $net $gate_buffers
   dict set ::tree_nets [$net getName] second
+  dict set ::tree_limits [$net getName] $::tree_gate_net
   return [iterm_node [$gate findITerm CLK]]
 }
 
 proc build_core_tree {schedule} {
   set block [ord::get_db_block]
   set ::tree_nets {}
+  set ::tree_limits {}
   set clock [$block findNet core_clk]
   lassign [schedule_nodes $schedule] capture_nodes groups captured
 
@@ -313,6 +324,7 @@ proc build_core_tree {schedule} {
       set inner_leaves [build_groups [lmap iterm [register_pins $inner_net] { iterm_node $iterm }] leaf]
       drive_nodes $inner_net $inner_leaves
       dict set ::tree_nets [$inner_net getName] tap
+      dict set ::tree_limits [$inner_net getName] $::tree_gate_net
       lassign [node_centre $inner_leaves] x y
       place_centred $inner $x $y
       lappend inner_gates [iterm_node [$inner findITerm CLK]]
@@ -332,8 +344,7 @@ proc build_core_tree {schedule} {
   foreach iterm [register_pins $clock] {
     if {![dict exists $captured [$iterm getInst]]} { lappend registers [iterm_node $iterm] }
   }
-  set leaves [concat [build_groups $registers leaf] $capture_nodes]
-  set taps [build_groups $leaves tap]
+  set taps [concat [build_groups [build_groups $registers leaf] tap] $capture_nodes]
   set thirds [build_groups $taps third]
   lappend upper {*}[build_groups $thirds second]
 
@@ -363,6 +374,7 @@ proc build_core_tree {schedule} {
   drive_nodes $trunk $firsts
   place_centred $root $port_x 14.0
   dict set ::tree_nets [$trunk getName] root
+  dict set ::tree_limits [$trunk getName] [level_limit root]
   foreach gate [clock_gates $clock] { error "clocks: [$gate getName] left on core_clk" }
   if {[llength [register_pins $clock]]} { error "clocks: registers left on core_clk" }
   return $groups
@@ -386,7 +398,7 @@ proc tree_table {} {
     set slew [get_property $input_pin slew_max]
     set delay [expr {[get_property $output_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise]}]
     set arrival [get_property $output_pin arrival_max_rise]
-    set limit [expr {[string match *dlclkp* [[$driver getMaster] getName]] ? $::tree_gate_net : [level_limit $level]}]
+    set limit [dict get $::tree_limits $name]
     lassign [instance_centre [list $driver]] x y
     lappend rows [list $level [$driver getName] [[$driver getMaster] getName] $load $slew $delay $arrival $limit \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -631,7 +643,9 @@ proc balance_tree {reference_net rounds} {
 # The partition's wire estimate can fall short of the placed one. A net that
 # is still over its level's limit is cut in two along the longer side of its
 # loads, and the second half gets a copy of the driver, placed at its mean,
-# on the same input net.
+# on the same input net. A copy of a first-split buffer stays with it where
+# the trunk ends. A skew schedule row's nets stay whole, and the stage's
+# limits judge them.
 proc split_over_limit {} {
   set block [ord::get_db_block]
   set lines {}
@@ -641,7 +655,13 @@ proc split_over_limit {} {
     set driver [[driver_iterm $net] getInst]
     if {[$driver findITerm A] eq "NULL"} continue
     set load [expr {[[sta::find_net $name] capacitance [sta::cmd_scene] max] * 1e12}]
-    if {$load <= [level_limit $level]} continue
+    set limit [dict get $::tree_limits $name]
+    if {$load <= $limit || [string match clock_group_* $name]} continue
+    set schedule_loads 0
+    foreach iterm [$net getITerms] {
+      if {[string match clock_group_* [[$iterm getInst] getName]]} { set schedule_loads 1 }
+    }
+    if {$schedule_loads} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads [iterm_node $iterm] }
@@ -654,10 +674,16 @@ proc split_over_limit {} {
     [$copy findITerm X] connect $copy_net
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     drive_nodes $copy_net $moved
-    place_centred $driver {*}[node_centre $kept]
-    place_centred $copy {*}[node_centre $moved]
+    if {$level eq "first"} {
+      $copy setLocation {*}[$driver getLocation]
+      $copy setPlacementStatus PLACED
+    } else {
+      place_centred $driver {*}[node_centre $kept]
+      place_centred $copy {*}[node_centre $moved]
+    }
     dict set ::tree_nets [$copy_net getName] $level
-    lappend lines [format "%s %.1f fF over %.0f: split" $name [expr {$load * 1e3}] [expr {[level_limit $level] * 1e3}]]
+    dict set ::tree_limits [$copy_net getName] $limit
+    lappend lines [format "%s %.1f fF over %.0f: split" $name [expr {$load * 1e3}] [expr {$limit * 1e3}]]
   }
   return [join $lines "\n"]
 }

@@ -36,3 +36,5 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,signoff,,,,,,0,,"run 009's final database, nothing rebuilt: SIGNOFF PASS (31 passed) in make signoff at 89590fb; signoff --release PASS (32 passed); schedule check PASS with the derived 0.35 ns tolerance"
 010,signoff,,,,,,0,,"make signoff at 7e68626 with the abstract's met5 feed corridors (192): SIGNOFF PASS (31 passed), rebuilt 13/13, check-views 0 problems; project checks as at 89590fb"
 010,release,,,,,,0,,"signoff run --release at ff71b7b (views with the feed corridors): SIGNOFF PASS, 32 passed"
+011,4_cts,func,1.452,0.000,0.047,,,692258,"dev build, the flow's own core_clk tree at a9c2126: latest unscheduled register 2.931 ns, skew 0.367 ns at ss with placement parasitics; hold after the ff repair (36 cells)"
+011,5_1_grt,func,0.495,0.000,-1.496,0,,703071,"dev build: clock check on global routing's parasitics insertion 3.305 ns, skew 0.558 ns at ss (1.317, 0.237 at ff) PASS; capture order FAIL (three groups), schedule FAIL (coef1 -0.455 ns); hold with both corners loaded"

@@ -19,11 +19,17 @@ and stands in `signoff/pending`: the core_clk insertion and skew at ss
 (section Closed and open). **The block is therefore not signed off**, though
 every sign-off check and every other project check passes.
 
-Run 009 rebuilt the block from run 008's routed and repaired database with
-two new stages (a second electrical repair on the repaired database's own
-extraction, and a setup stage) and a hold ECO that also sizes one port
-buffer: antennas, slew and capacitance and the AXI output hold miss are
-closed, and axi_clk_out no longer runs behind 23 delay buffers.
+Release 1.1 is under way. Run 011 replaced the stock tree builder on
+core_clk with the flow's own script, which builds six stages for every
+register to a load limit per level. At placement its latest unscheduled
+register arrives at 2.931 ns and their skew is 0.367 ns at ss (release 1.0's
+tree: 3.84 and 1.12 ns), and on global routing's parasitics the clock check
+reads 3.305 ns and 0.558 ns against the 3.5 and 0.7 ns targets. Capture
+order and the schedule failed there on three groups, and the fix for them is
+in the flow but was not yet run through global routing with a passing
+check. No layout of run 011 was routed in detail or signed off, so every
+figure in the targets table below except where it names run 011 is release
+1.0's (run record "Run 011: a clock tree planned stage by stage").
 
 ## Targets and results
 
@@ -40,8 +46,8 @@ Figures are from run 009's final database (built at c48dd15), judged by `make si
 | 256-QAM convergence with dithered rounding | MSE at or below -38 dB | -40.2 to -43.2 dB on all pairs | run record "Model convergence run" |
 | Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.079 ns func at ss (scan_in[2] to the head of scan chain 2; +1.308 tt, +1.864 ff); +8.923 ns shift at 40 ns | run 009, sign-off |
 | Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.169 ns ss, +0.038 ns ff; outputs +0.349 ns at ff (run 008: -0.016 ns on s_axi_rdata[25]); shift +0.038 ns ff | run 009, sign-off |
-| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps) | run 010, clock check |
-| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff | run 010, clock check |
+| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps). The fourth tree (run 011): 2.931 ns at placement, 3.305 ns at ss and 1.317 ns at ff on global routing's parasitics, an estimate, not routed | run 010, clock check; run 011, tree stage and clock check at global routing |
+| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff. Run 011: 0.367 ns at placement, 0.558 ns at ss and 0.237 ns at ff on global routing's parasitics | run 010, clock check; run 011 |
 | Scheduled offsets | within 2.0 ns | worst +0.740 ns (a lagged SRAM clock pin) | run 010, clock check |
 | Skew schedule table | each offset pin, intended and achieved at both corners, path served and slack | 28 of 28 arrivals within the derived 0.35 ns of their intended value (worst +0.290 ns at ss); every served path keeps positive slack at both corners | run 010, clock check |
 | Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.086 ns at ff, +0.362 ns at ss | run 010, clock check |
@@ -90,17 +96,27 @@ tree in place and stopped at 3.65 ns at estimate (3.84 before), because each
 split moves its input wire onto the level above, so the target needs a new
 tree with one level fewer on every late path rather than an ECO.
 
-Weaknesses seen in run 009 and not yet mended: the head of scan chain 2 lies
-about 3 mm from scan_in[2], so that path is the tightest setup path at ss
-(+0.079 ns at sign-off); the flow's own port budgets put the reference
-register 0.24 ns later than sign-off's does (3.819 against 3.583 ns at ss),
-because the flow's sessions load the slow and fast corners together and the
-SDC's reference is the register nearest the mean arrival over the loaded
-corners, while sign-off loads one corner a session, so the flow read that
-path as -0.158 ns; and the electrical stage's and the setup stage's count
-steps repeat one another's code. The schedule check's 0.35 ns tolerance is
-not scaled at ff, where delays are about a third of those at ss, so it is
-loose there: a schedule row set 1.0 ns off failed at ss but passed at ff.
+Weaknesses listed at release 1.0 and mended in run 011 (in the flow and the
+checks; the release database does not have them yet): the scan chains are
+ordered from placement, with every head within 0.22 mm of its scan_in (chain
+2's lay 3 mm away and its port path was the tightest setup path, +0.079 ns);
+the flow's timing sessions read parasitics before the constraints, so their
+port budgets take sign-off's reference register (the ECO stages had picked
+one 0.24 ns later, read with no wires, and saw that path at -0.158 ns); the
+electrical and setup stages share their count code; the schedule check's
+tolerance is scaled at ff (0.129 ns on run 009), where 0.35 ns had let a row
+1.0 ns off pass; a project check holds every SRAM input other than the
+clocks to 0.15 ns, the specification's limit, since the macro is
+characterized to 0.04 ns only and its timing beyond that is extrapolated
+(run 009 would miss it on 15 address pins at up to 0.194 ns at ss); and the
+bench now catches the second mutant draw's survivors at the idle count
+before a direct coefficient read and at the saturation of RESTARTS.
+
+Sign-off's register match passes, but not as a full proof: its note on run
+009 says that 1,073 of 25,308 compare points rest on 20,000 random cycles.
+They are 1,049 bits of the pipelined partial products (k1, k2 and k3, low,
+mid and high) of every lane's filter and update multipliers, and 24 bits of
+combiner.y_re and combiner.y_im, from combiner.y_im[10] on.
 
 The RTL was frozen at 005eda7. Run 008 changed one file after the freeze
 (the sample FIFO's Gray pointer MSB, with sign-off's register match as the
@@ -127,18 +143,24 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database. A clean-clone run
-of `.ci/run` at commit ff71b7b took 11 min on this machine (15 cores,
-the flow pinned at 4 threads) and passed.
+of `.ci/run` at commit a9c2126 took 25.8 min on this machine (15 cores, the
+flow pinned at 4 threads) and passed, while two layout runs shared the
+machine; the mutants took 775 s of it, since the bench's 63 s RESTARTS run is
+repeated for every mutant that no faster run catches. At ff71b7b, on an idle
+machine and without that run, it took 11 min.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq
-(synthesis, floorplan, placement, clock tree, routing, then four stages on
+(synthesis, floorplan, placement, the clock tree, which stops there if a
+net is over its level's load or the tree misses 3.0 ns or 0.5 ns of skew at
+placement, global routing, the clock check on global routing's parasitics,
+which must pass before detailed routing starts, detailed routing, then four stages on
 the routed database: a repair of slew, capacitance and setup on sign-off's
 extraction, a second electrical repair on the repaired database's own
 extraction, a setup stage, and the hold ECO), builds the hand-off views, runs
 `signoff run signoff/rxeq.toml`, and then the project checks (floorplan, scan
 shift through every chain, four-state, clock targets with capture order and
-the skew schedule table, hold-buffer share, and the views against the
-layout). It fails where any of them fails. Every stage is keyed by the
+the skew schedule table, hold-buffer share, SRAM input transitions, and the
+views against the layout). It fails where any of them fails. Every stage is keyed by the
 content of its inputs and is redone only when they change. The flow runs 4
 threads to placement and 8 from the clock tree on.
 
@@ -161,6 +183,10 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 `python3 model/gen_cases.py` regenerates the test cases.
 
 ## Release
+
+Release 1.1 is not built yet. It needs `make signoff` from an empty build
+folder at a commit on main once the run 011 tree passes the clock check at
+global routing, then the views, the tables and the release run.
 
 Release 1.0 is commit ff71b7b. `make signoff` gave SIGNOFF PASS at
 7e68626, which differs from it only in records and documents, in run 009's
