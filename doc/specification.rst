@@ -706,11 +706,14 @@ clock pin. Equal arrivals are not enough, because OCV alone can separate two
 The check removes the pessimism of the path that both clocks share, since
 OCV cannot separate a clock from itself. The tree is built to meet the
 rule. The capture flops of each macro port hang on group buffers of their
-own (clkbuf_16, at most 8 flops each, in order along the macro's edge),
-which join the leaves, so that a group hangs on a tap near its macro at the
-leaves' depth. Each macro clock pin hangs on a tap's net through a chain of
-three strong lag buffers beside the pin, one stage more than the group's
-own, so that the pin follows its capture flops by two stages. At placement
+own (clkbuf_16, at most 8 flops each, in order along the macro's edge), and
+each macro clock pin on a chain of three strong lag buffers beside the pin,
+one stage more than the group's own, so that the pin follows its capture
+flops by two stages. One tap of the row's own drives the group buffers and
+the chains' heads, so that the capture flops and their macro's pins part
+only below it and OCV acts on their short unshared paths alone. It is a
+buf_16 with up to 0.25 pF, since its net spans the macro, and it takes a
+tap's place, so the capture flops sit at the leaves' depth. At placement
 that lag was 0.45 to 0.47 ns at ss (run 008, tree session). The rule needs
 the capture flop's hold time, 50 ps and the OCV of the unshared part at ff,
 and a weaker cell on the pin would break the slew limit. The read path pays
