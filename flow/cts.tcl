@@ -45,8 +45,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/rxeq_func.sdc
 estimate_parasitics -placement
-puts [split_over_limit]
-estimate_parasitics -placement
+# A split can put the two halves' buffers far apart, which loads the net
+# above them, so the nets are judged again after each round.
+foreach round {1 2 3} {
+  set splits [split_over_limit]
+  estimate_parasitics -placement
+  if {$splits eq ""} break
+  puts $splits
+}
 
 # SKEW SCHEDULE
 foreach round {1 2 3 4} {
