@@ -49,7 +49,9 @@ Results
 -------
 
 From the dev build of this run (run 009's synthesis, the new scan order and
-every flow change of this run, placement rebuilt; clock tree at a9c2126):
+every flow change of this run, placement rebuilt; the clock tree script as
+committed at a9c2126 but without its last change, which counts the capture
+registers in the balance):
 
 .. code-block:: text
 
@@ -105,11 +107,53 @@ buffers, so OCV acted on nearly the whole clock path of both, and left
 coef1's group on an early branch that the balance, which counted only the
 unscheduled registers, did not touch. The script now gives each schedule
 row a tap of its own that drives the row's group buffers and the heads of
-its lag chains, and the balance counts the capture registers too. The first
-try of that change (rxeq2 in the dev build) overloaded the trunk (0.50 pF),
-because a copy of an overloaded first-split buffer was placed at its half's
-mean, far from where the trunk ends, and a late group moved up past its own
-tap; the latest register came to 3.31 ns. Both are fixed.
+its lag chains, and the balance counts the capture registers too. Three
+more tree stages ran with that change, each a new build folder from the
+same placement (rxeq2 to rxeq4 in the dev build), and the stage stopped on
+its own limits in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Trunk
+     - Latest register before and after the balance
+     - Nets over their limit
+   * - rxeq2
+     - schedule rows on taps of their own
+     - 0.50 pF
+     - 3.34 ns, 3.308 ns
+     - trunk; a first-split net 0.40 pF; a third-level net 0.18 pF;
+       three row taps 0.20 pF
+   * - rxeq3
+     - a first-split copy stays where the trunk ends; no group moves up
+       past its tap; row taps 0.25 pF
+     - 0.36 pF
+     - 3.19 ns, 3.148 ns
+     - a first-split net 0.40 pF
+   * - rxeq4
+     - nets judged again after each round of splits
+     - 0.37 pF
+     - 3.15 ns, 3.111 ns
+     - two first-split nets, 0.37 and 0.31 pF
+
+The cause in rxeq2 was a copy of an overloaded first-split buffer placed at
+its half's mean, 0.9 mm from where the trunk ends, and a late capture group
+moved up past its own tap onto a third-level net. In rxeq3 and rxeq4 the
+overloaded first-split nets are the two that reach the north-west corner of
+the north arm, 2.4 mm from the trunk's end: a split second-level buffer
+there left two lone far nodes, each over 0.30 pF on its own, and the pull
+along the branch that fixes a lone far node at build time does not run
+after a split. Those nets also carry the latest registers. With the taps of
+their own the capture registers no longer set the balance's target, but the
+target rose from 2.97 to 3.15 ns with the north-west branches.
+
+So at the head of main the tree stage stops on its limits, and no layout
+with the capture-order fix has reached global routing. The next step is to
+pull both halves of a split first-split group along their branches, as at
+build time, and then to run the tree stage, global routing and the clock
+check again.
 
 Other changes of this run
 -------------------------
@@ -139,9 +183,9 @@ Other changes of this run
 Not done
 --------
 
-- No detailed routing with the final script, no extraction, no sign-off
-  and no ``make signoff`` from an empty build folder, so release 1.1 is not
-  built. The dev build seeded synthesis with run 009's netlist, since the
+- No tree that passes the stage's limits and the clock check at global
+  routing together, no sign-off and no ``make signoff`` from an empty build
+  folder, so release 1.1 is not built. The dev build seeded synthesis with run 009's netlist, since the
   RTL and the synthesis script are unchanged.
 - The trunk's routed layers (design review, R23) are not read yet.
 - The abstract, timing models and integration notes are still release

@@ -25,11 +25,14 @@ register to a load limit per level. At placement its latest unscheduled
 register arrives at 2.931 ns and their skew is 0.367 ns at ss (release 1.0's
 tree: 3.84 and 1.12 ns), and on global routing's parasitics the clock check
 reads 3.305 ns and 0.558 ns against the 3.5 and 0.7 ns targets. Capture
-order and the schedule failed there on three groups, and the fix for them is
-in the flow but was not yet run through global routing with a passing
-check. No layout of run 011 was routed in detail or signed off, so every
-figure in the targets table below except where it names run 011 is release
-1.0's (run record "Run 011: a clock tree planned stage by stage").
+order and the schedule failed there on three groups. The fix for them (a
+tap of its own for each schedule row) made the far north-west branches the
+latest, and at the head of main the tree stage stops on its own limits: two
+first-split nets to that corner carry 0.37 and 0.31 pF against 0.30 pF and
+the latest register arrives at 3.111 ns against 3.0 ns. No layout of run
+011 was routed in detail or signed off, so every figure in the targets table
+below except where it names run 011 is release 1.0's (run record "Run 011: a
+clock tree planned stage by stage").
 
 ## Targets and results
 
@@ -185,8 +188,10 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 ## Release
 
 Release 1.1 is not built yet. It needs `make signoff` from an empty build
-folder at a commit on main once the run 011 tree passes the clock check at
-global routing, then the views, the tables and the release run.
+folder at a commit on main once the run 011 tree passes its stage's limits
+and the clock check at global routing, then the views, the tables and the
+release run. Until then `make signoff` at the head of main stops at the
+clock tree stage.
 
 Release 1.0 is commit ff71b7b. `make signoff` gave SIGNOFF PASS at
 7e68626, which differs from it only in records and documents, in run 009's
