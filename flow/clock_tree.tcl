@@ -644,7 +644,8 @@ proc balance_tree {reference_net rounds} {
 # is still over its level's limit is cut in two along the longer side of its
 # loads, and the second half gets a copy of the driver, placed at its mean,
 # on the same input net. A copy of a first-split buffer stays with it where
-# the trunk ends. A skew schedule row's nets stay whole, and the stage's
+# the trunk ends, and one of a second-level buffer stays with it too, since
+# a far one was pulled along its branch to fit the net above. A skew schedule row's nets stay whole, and the stage's
 # limits judge them.
 proc split_over_limit {} {
   set block [ord::get_db_block]
@@ -674,7 +675,7 @@ proc split_over_limit {} {
     [$copy findITerm X] connect $copy_net
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     drive_nodes $copy_net $moved
-    if {$level eq "first"} {
+    if {$level in {first second}} {
       $copy setLocation {*}[$driver getLocation]
       $copy setPlacementStatus PLACED
     } else {
