@@ -97,9 +97,32 @@ global routing's parasitics then gave:
    * - skew, global routing estimate
      - not measured
      - 0.558 ns
+   * - insertion and skew, routed, the flow's extraction
+     - not measured
+     - 3.379 ns, 0.661 ns
    * - insertion and skew, sign-off's extraction
      - 4.189 ns, 1.219 ns
      - not run
+
+That database was then routed in detail (83 min at 8 threads on a shared
+machine, no stage gate, run by hand) and extracted by the flow's own OpenRCX
+step at ss and ff. The clock check on it:
+
+.. code-block:: text
+
+   clock_targets slow: PASS insertion 3.379 ns (max 3.5), skew 0.661 ns (max 0.7) over 7726
+        unscheduled registers (mean 3.077 ns), worst offset +0.877 ns in coef0 (max +-2.0)
+   clock_targets fast: PASS insertion 1.255 ns (max 3.5), skew 0.245 ns (max 0.7)
+   capture_order: FAIL (history0 -0.055 ns, history3 -0.089 ns at ss; five groups at ff down to
+        -0.079 ns)
+   skew_schedule: FAIL (coef1's capture registers -0.488 ns; coef0's clk0 +0.877 ns against +0.450)
+
+This is the first tree of the block whose insertion and skew pass at both
+corners on extracted parasitics, though with the flow's extraction rather
+than sign-off's, and with 0.12 ns and 0.04 ns to spare at ss. Detailed
+routing and extraction added 0.07 ns to the insertion and 0.10 ns to the
+skew over global routing's estimate, and 0.45 ns and 0.29 ns over the
+placement estimate.
 
 The capture order and the schedule failed because the partition put some
 capture groups and their macro's clock pins under different first-split
@@ -149,11 +172,24 @@ after a split. Those nets also carry the latest registers. With the taps of
 their own the capture registers no longer set the balance's target, but the
 target rose from 2.97 to 3.15 ns with the north-west branches.
 
-So at the head of main the tree stage stops on its limits, and no layout
-with the capture-order fix has reached global routing. The next step is to
-pull both halves of a split first-split group along their branches, as at
-build time, and then to run the tree stage, global routing and the clock
-check again.
+A fifth try (rxeq5, at b90a83b) keeps the copy of a split second-level
+buffer where the buffer was pulled to. No net is then over its limit and
+the skew is 0.355 ns, but the latest register arrives at 3.032 ns against
+the stage's 3.0 ns, so the stage stops there too:
+
+.. code-block:: text
+
+   ungated   registers  5097, arrival mean 2.877 max 3.032 min 2.677 ns
+   one gate  registers  2582, arrival mean 2.913 max 3.031 min 2.762 ns
+   two gates registers    47, arrival mean 2.815 max 2.817 min 2.809 ns
+   clocks: the tree misses its limits: latest register 3.032 ns over 3.0
+
+So at the head of main the tree stage stops on its limits, 32 ps late, and
+no layout with the capture-order fix has reached global routing. The
+balance's target is the latest register before it, 3.077 ns in rxeq5,
+which the north-west branches set. The next step is to make those branches
+faster (the first split's copies there drive 2.4 mm each), then to run the
+tree stage, global routing and the clock check again.
 
 Other changes of this run
 -------------------------
@@ -185,7 +221,8 @@ Not done
 
 - No tree that passes the stage's limits and the clock check at global
   routing together, no sign-off and no ``make signoff`` from an empty build
-  folder, so release 1.1 is not built. The dev build seeded synthesis with run 009's netlist, since the
+  folder, so release 1.1 is not built. The routed database above went
+  through no repair stage and no hold ECO. The dev build seeded synthesis with run 009's netlist, since the
   RTL and the synthesis script are unchanged.
 - The trunk's routed layers (design review, R23) are not read yet.
 - The abstract, timing models and integration notes are still release

@@ -39,3 +39,5 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,4_cts,func,1.452,0.000,0.047,,,692258,"dev build, the flow's own core_clk tree at a9c2126: latest unscheduled register 2.931 ns, skew 0.367 ns at ss with placement parasitics; hold after the ff repair (36 cells)"
 011,5_1_grt,func,0.495,0.000,-1.496,0,,703071,"dev build: clock check on global routing's parasitics insertion 3.305 ns, skew 0.558 ns at ss (1.317, 0.237 at ff) PASS; capture order FAIL (three groups), schedule FAIL (coef1 -0.455 ns); hold with both corners loaded"
 011,4_cts,func,,,,,,,"dev build rxeq2 to rxeq4 (schedule rows on taps of their own): the tree stage stopped on its limits each time; rxeq4: latest 3.111 ns at ss, first-split nets 0.37 and 0.31 pF over 0.30, trunk 0.37 pF"
+011,5_route,func,,,,,,,"dev build, the tree of the first 4_cts row routed in detail by hand (83 min, 8 threads, shared machine), the flow's OpenRCX at ss and ff: clock check insertion 3.379 ns and skew 0.661 ns at ss, 1.255 and 0.245 ns at ff, PASS; capture order and schedule FAIL; no repair or hold ECO"
+011,4_cts,func,,,,,,,"dev build rxeq5 at b90a83b: no net over its limit, skew 0.355 ns, latest register 3.032 ns at ss over the stage's 3.0 ns, stage stopped"

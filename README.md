@@ -24,12 +24,15 @@ core_clk with the flow's own script, which builds six stages for every
 register to a load limit per level. At placement its latest unscheduled
 register arrives at 2.931 ns and their skew is 0.367 ns at ss (release 1.0's
 tree: 3.84 and 1.12 ns), and on global routing's parasitics the clock check
-reads 3.305 ns and 0.558 ns against the 3.5 and 0.7 ns targets. Capture
-order and the schedule failed there on three groups. The fix for them (a
-tap of its own for each schedule row) made the far north-west branches the
-latest, and at the head of main the tree stage stops on its own limits: two
-first-split nets to that corner carry 0.37 and 0.31 pF against 0.30 pF and
-the latest register arrives at 3.111 ns against 3.0 ns. No layout of run
+reads 3.305 ns and 0.558 ns against the 3.5 and 0.7 ns targets. Routed in
+detail and extracted by the flow's own step, that tree passes at both
+corners for the first time (3.379 ns and 0.661 ns at ss, 1.255 and
+0.245 ns at ff), with little to spare. Capture order and the schedule
+failed on it, on groups whose capture registers and macro pins parted at
+the root. The fix for them (a tap of its own for each schedule row) made the
+far north-west branches the latest, and at the head of main the tree stage
+stops on its own limits: the latest register arrives at 3.032 ns against
+the stage's 3.0 ns. No layout of run
 011 was routed in detail or signed off, so every figure in the targets table
 below except where it names run 011 is release 1.0's (run record "Run 011: a
 clock tree planned stage by stage").
@@ -49,8 +52,8 @@ Figures are from run 009's final database (built at c48dd15), judged by `make si
 | 256-QAM convergence with dithered rounding | MSE at or below -38 dB | -40.2 to -43.2 dB on all pairs | run record "Model convergence run" |
 | Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.079 ns func at ss (scan_in[2] to the head of scan chain 2; +1.308 tt, +1.864 ff); +8.923 ns shift at 40 ns | run 009, sign-off |
 | Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.169 ns ss, +0.038 ns ff; outputs +0.349 ns at ff (run 008: -0.016 ns on s_axi_rdata[25]); shift +0.038 ns ff | run 009, sign-off |
-| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps). The fourth tree (run 011): 2.931 ns at placement, 3.305 ns at ss and 1.317 ns at ff on global routing's parasitics, an estimate, not routed | run 010, clock check; run 011, tree stage and clock check at global routing |
-| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff. Run 011: 0.367 ns at placement, 0.558 ns at ss and 0.237 ns at ff on global routing's parasitics | run 010, clock check; run 011 |
+| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps). The fourth tree (run 011): 2.931 ns at placement, 3.305 ns at ss and 1.317 ns at ff on global routing's parasitics, 3.379 ns at ss and 1.255 ns at ff routed with the flow's extraction (capture order failing), not sign-off's | run 010, clock check; run 011, tree stage and clock check |
+| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff. Run 011: 0.367 ns at placement, 0.558 ns at ss and 0.237 ns at ff on global routing's parasitics, 0.661 ns at ss and 0.245 ns at ff routed with the flow's extraction | run 010, clock check; run 011 |
 | Scheduled offsets | within 2.0 ns | worst +0.740 ns (a lagged SRAM clock pin) | run 010, clock check |
 | Skew schedule table | each offset pin, intended and achieved at both corners, path served and slack | 28 of 28 arrivals within the derived 0.35 ns of their intended value (worst +0.290 ns at ss); every served path keeps positive slack at both corners | run 010, clock check |
 | Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.086 ns at ff, +0.362 ns at ss | run 010, clock check |
