@@ -117,6 +117,10 @@ step at ss and ff. The clock check on it:
         -0.079 ns)
    skew_schedule: FAIL (coef1's capture registers -0.488 ns; coef0's clk0 +0.877 ns against +0.450)
 
+.. image:: 011_route.png
+   :width: 480
+   :alt: The routed dev database of run 011, without its supply grid
+
 This is the first tree of the block whose insertion and skew pass at both
 corners on extracted parasitics, though with the flow's extraction rather
 than sign-off's, and with 0.12 ns and 0.04 ns to spare at ss. Detailed
