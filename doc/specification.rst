@@ -627,16 +627,16 @@ fewer, so there are about 850 leaves.
      - buf_16
      - 0.40 pF
      - 1
-     - 0.37 pF, 0.56 ns
+     - 0.27 pF, 0.46 ns
      - same
      - same
    * - first split
-     - buf_16 (buf_12 above a gate)
+     - clkbuf_16 (buf_12 above a gate)
      - 0.30 pF
      - about 17
-     - 0.30 pF, 0.65 ns
-     - 0.15 pF, 0.52 ns
-     - 0.15 pF, 0.52 ns
+     - 0.30 pF, 0.68 ns
+     - 0.15 pF, 0.47 ns
+     - 0.15 pF, 0.47 ns
    * - second level
      - buf_16, or the gate
      - 0.20 pF, a gate 0.05 pF
@@ -669,11 +669,17 @@ fewer, so there are about 850 leaves.
      -
      -
      -
-     - 2.84 ns
-     - 2.76 ns
-     - 2.73 ns
+     - 2.77 ns
+     - 2.61 ns
+     - 2.58 ns
 
-The three paths lie within 0.11 ns of each other at their limits. Most nets
+The trunk's load is mostly the first split's input pins: about 17 buf_16
+(13.3 fF each at ss) would put 0.23 pF of pins on 0.14 pF of stem, and the
+root's output slew of 0.57 ns would slow every first-split buffer. The
+first split is therefore clkbuf_16 (7.5 fF), which puts the trunk at
+0.27 pF, and costs 0.03 ns on its own sector against the 0.10 ns gained at
+the root and in its slew. The three paths lie within 0.19 ns of each other
+at their limits. Most nets
 sit below their limits, and the script then balances the tree by delay
 alone: from the taps up, a buffer whose whole subtree arrives more than
 0.09 ns before the latest flop takes the next slower cell of its level's

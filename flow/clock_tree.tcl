@@ -17,14 +17,19 @@ set tree_lag_master sky130_fd_sc_hd__clkbuf_16
 
 # Cell and load limit (pF) of each level. gate_buffer sits beside a clock
 # gate and serves as the third level under it; the gate's own net carries
-# gate_net at most.
+# gate_net at most. The first split's buffers all hang on the trunk, so their
+# input pins are half its load: a first split of clkbuf_16 (7.5 fF at ss)
+# rather than buf_16 (13.3 fF) takes about 0.08 pF off the trunk, which
+# gains more at the root and in its slew than the weaker cell loses on its
+# sector (about 0.09 ns on the ungated path, by the ss Liberty at the stage
+# table's loads).
 set tree_levels {
   leaf         {sky130_fd_sc_hd__clkbuf_16 0.08}
   tap          {sky130_fd_sc_hd__buf_12 0.12}
   third        {sky130_fd_sc_hd__buf_16 0.12}
   gated_third  {sky130_fd_sc_hd__clkbuf_16 0.12}
   second       {sky130_fd_sc_hd__buf_16 0.20}
-  first        {sky130_fd_sc_hd__buf_16 0.30}
+  first        {sky130_fd_sc_hd__clkbuf_16 0.30}
   gated_first  {sky130_fd_sc_hd__buf_12 0.30}
   group_tap    {sky130_fd_sc_hd__buf_16 0.25}
   root         {sky130_fd_sc_hd__buf_16 0.40}
@@ -526,7 +531,7 @@ proc tree_paths {reference_net} {
 # at the end of the lower ladders serve the few registers that sit alone at
 # the block's edges, whose light branches are fast whatever their cells.
 set tree_ladders {
-  first  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
+  first  {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8}
   second {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8
     sky130_fd_sc_hd__clkbuf_8}
   third  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8
