@@ -579,7 +579,11 @@ leaves up. Each level groups the nodes below it: a set whose net would be
 over the level's load limit is cut into as many groups as its load is
 limits, at weighted medians along the longer side, and a group still over
 the limit is cut again. Each group's buffer stands at the mean of its
-group. A net's load is its pins plus 0.151 fF/um of wire, the flow's clock
+group. Where the mean falls on a macro or off the rows, legalisation would
+move the buffer to the nearest free row, which can be the macro's far side;
+above the leaves the buffer goes instead to the nearest row in one of the
+four directions, whichever keeps its own net and the wire back towards the
+flops' median shortest. A net's load is its pins plus 0.151 fF/um of wire, the flow's clock
 wire estimate, over a Steiner length from the pins' half perimeter. The
 partition aims at 90% of each limit, since the estimate can fall short of
 the placed one, and a net still over its limit after placement is cut in
@@ -685,8 +689,12 @@ alone: from the taps up, a buffer whose whole subtree arrives more than
 0.09 ns before the latest flop takes the next slower cell of its level's
 ladder (buf_16, buf_12, clkbuf_16, buf_8, clkbuf_8, then clkbuf_4 and the
 clock delay buffers at the taps and the third level), and takes its old
-cell back if its subtree would then arrive later than the latest flop did
-before the balance, less 0.04 ns. The buffers beside a gate keep their
+cell back if its subtree would then arrive later than the latest
+unscheduled flop did before the balance, less 0.04 ns. The capture flops
+of the schedule's groups take part, so an early group is slowed like any
+branch, but a late one does not set the target: it has the schedule's
+tolerance, and as the target it would slow every other flop to its own
+arrival. The buffers beside a gate keep their
 clkbuf_16.
 
 The clock tree stage writes a table of every distribution buffer (level,

@@ -149,6 +149,53 @@ proc place_centred {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A group's mean can fall on a macro or where no row is, and legalisation
+# then moves the buffer to the nearest free row, which may be the macro's far
+# side. The buffer goes instead to the nearest row along each of the four
+# directions, whichever keeps its own net plus the wire back towards the
+# registers' median (where the upper levels meet) shortest.
+set tree_row_margin 3.0                ;# um inside a row's end, about half a buffer
+set tree_row_step 5.0                  ;# um between tries along a direction
+set tree_row_reach 400.0               ;# um, the furthest try
+proc tree_rows {} {
+  if {![info exists ::tree_row_boxes]} {
+    set ::tree_row_boxes {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend ::tree_row_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] + $::tree_row_margin}] \
+        [ord::dbu_to_microns [$box yMin]] [expr {[ord::dbu_to_microns [$box xMax]] - $::tree_row_margin}] \
+        [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  return $::tree_row_boxes
+}
+
+proc on_rows {x y} {
+  foreach box [tree_rows] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+
+proc clear_of_macros {x y nodes} {
+  if {[on_rows $x $y]} { return [list $x $y] }
+  lassign [expr {[info exists ::tree_reference] ? $::tree_reference : [list $x $y]}] ref_x ref_y
+  set best {}
+  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+    for {set step $::tree_row_step} {$step <= $::tree_row_reach} {set step [expr {$step + $::tree_row_step}]} {
+      set px [expr {$x + $dx * $step}]
+      set py [expr {$y + $dy * $step}]
+      if {![on_rows $px $py]} continue
+      set cost [expr {[group_load $nodes [list $px $py]] + $::tree_wire_cap * (abs($px - $ref_x) + abs($py - $ref_y))}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $px $py] }
+      break
+    }
+  }
+  if {$best eq ""} { return [list $x $y] }
+  return [lrange $best 1 2]
+}
+
 proc drive_nodes {net nodes} {
   foreach node $nodes {
     set iterm [dict get $node pin]
@@ -173,7 +220,8 @@ proc build_level {groups level {at {}}} {
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     drive_nodes $net $group
-    lassign [expr {$at eq "" ? [node_centre $group] : $at}] x y
+    lassign [expr {$at ne "" ? $at : ($level in {leaf} ? [node_centre $group] :
+      [clear_of_macros {*}[node_centre $group] $group])}] x y
     place_centred $inst $x $y
     dict set ::tree_nets [$net getName] $label
     dict set ::tree_limits [$net getName] [level_limit $level]
@@ -212,7 +260,8 @@ proc pull_towards {node hub limit} {
     if {[group_load [list [dict merge $node [dict create x [lindex $point 0] y [lindex $point 1]]]] $hub] <=
         $limit * $::tree_partition_margin} break
   }
-  place_centred $inst [expr {$start_x + $best * ($hub_x - $start_x)}] [expr {$start_y + $best * ($hub_y - $start_y)}]
+  place_centred $inst {*}[clear_of_macros [expr {$start_x + $best * ($hub_x - $start_x)}] \
+    [expr {$start_y + $best * ($hub_y - $start_y)}] $loads]
   return [iterm_node [$inst findITerm A]]
 }
 
@@ -301,7 +350,7 @@ proc schedule_nodes {rows} {
 # and the forwarded clock's port buffer on a tap's net, so that axi_clk_out
 # leaves with the clock of the AXI registers.
 proc gate_subtree {gate taps} {
-  lassign [node_centre $taps] x y
+  lassign [clear_of_macros {*}[node_centre $taps] $taps] x y
   place_centred $gate $x $y
   set net [[$gate findITerm GCLK] getNet]
   set gate_buffers [build_groups $taps gated_third [list $x $y]]
@@ -316,6 +365,7 @@ proc build_core_tree {schedule} {
   set ::tree_nets {}
   set ::tree_limits {}
   set clock [$block findNet core_clk]
+  set ::tree_reference [node_median [lmap iterm [register_pins $clock] { iterm_node $iterm }]]
   lassign [schedule_nodes $schedule] capture_nodes groups captured
 
   set upper {}
@@ -330,7 +380,7 @@ proc build_core_tree {schedule} {
       drive_nodes $inner_net $inner_leaves
       dict set ::tree_nets [$inner_net getName] tap
       dict set ::tree_limits [$inner_net getName] $::tree_gate_net
-      lassign [node_centre $inner_leaves] x y
+      lassign [clear_of_macros {*}[node_centre $inner_leaves] $inner_leaves] x y
       place_centred $inner $x $y
       lappend inner_gates [iterm_node [$inner findITerm CLK]]
     }
@@ -525,8 +575,8 @@ proc tree_paths {reference_net} {
 # each round, every buffer whose subtree arrives early by more than a step
 # and a half, after a step for each such buffer above it, takes the next
 # slower cell of its level's ladder, and takes its old cell back for good if
-# its subtree then lands later than the latest register did before the
-# balance. The upper ladders stop at moderate cells, because a weak cell on
+# its subtree then lands later than the latest unscheduled register did
+# before the balance, less a margin. The upper ladders stop at moderate cells, because a weak cell on
 # a heavy net slows the level below through its slew. The clock delay cells
 # at the end of the lower ladders serve the few registers that sit alone at
 # the block's edges, whose light branches are fast whatever their cells.
@@ -545,7 +595,8 @@ set tree_balance_step 0.06              ;# ns at ss, about one rung of a ladder
 set tree_balance_margin 0.04            ;# ns below the latest register, for legalisation
 
 # Each register's chain of tree buffers, from its leaf up. The capture
-# registers count too, since their groups sit at offset 0.
+# registers count too, since their groups sit at offset 0: an early group is
+# slowed like any branch, and no swap may make one later than the target.
 proc register_ancestors {reference_net} {
   set chains {}
   foreach pin [unscheduled_pins $reference_net 1] {
@@ -597,8 +648,11 @@ proc balance_tree {reference_net rounds} {
   set settled {}
   set lines {}
   estimate_parasitics -placement
-  lassign [subtree_latest $chains] latest target
-  set target [expr {$target - $::tree_balance_margin}]
+  lassign [subtree_latest $chains] latest
+  # The target is the latest unscheduled register: a late capture group has
+  # the schedule's tolerance, and as the target it slowed the whole tree to
+  # its own arrival (3.034 ns against 2.868 ns unscheduled, run 012).
+  set target [expr {[lindex [unscheduled_arrivals $reference_net] 0] - $::tree_balance_margin}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set eligible {}
     dict for {inst level} $levels {
@@ -684,8 +738,8 @@ proc split_over_limit {} {
       $copy setLocation {*}[$driver getLocation]
       $copy setPlacementStatus PLACED
     } else {
-      place_centred $driver {*}[node_centre $kept]
-      place_centred $copy {*}[node_centre $moved]
+      place_centred $driver {*}[clear_of_macros {*}[node_centre $kept] $kept]
+      place_centred $copy {*}[clear_of_macros {*}[node_centre $moved] $moved]
     }
     dict set ::tree_nets [$copy_net getName] $level
     dict set ::tree_limits [$copy_net getName] $limit
