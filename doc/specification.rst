@@ -682,7 +682,11 @@ The trunk's load is mostly the first split's input pins: about 17 buf_16
 root's output slew of 0.57 ns would slow every first-split buffer. The
 first split is therefore clkbuf_16 (7.5 fF), which puts the trunk at
 0.27 pF, and costs 0.03 ns on its own sector against the 0.10 ns gained at
-the root and in its slew. The three paths lie within 0.19 ns of each other
+the root and in its slew. Where a sector carries the latest flops, the other way
+round holds: before the balance, each first-split buffer whose subtree
+arrives within two balance steps (0.12 ns) of the latest flop takes
+buf_16, which gains about 0.09 ns on a 0.37 pF sector for 6 fF more on the
+trunk. The three paths lie within 0.19 ns of each other
 at their limits. Most nets
 sit below their limits, and the script then balances the tree by delay
 alone: from the taps up, a buffer whose whole subtree arrives more than
@@ -694,7 +698,18 @@ unscheduled flop did before the balance, less 0.04 ns. The capture flops
 of the schedule's groups take part, so an early group is slowed like any
 branch, but a late one does not set the target: it has the schedule's
 tolerance, and as the target it would slow every other flop to its own
-arrival. The buffers beside a gate keep their
+arrival. The balance and the schedule's trim read global routing's
+parasitics rather than the placement estimate: once the tree is built, the
+stage routes the design globally with the routing stages' layers and the
+trunk's rule. The estimate falls short on the upper levels' long nets,
+which detour round the macros and run at double width; on run 012's tree
+global routing loaded the first split's nets 26% above the estimate
+(median, up to 68%) and the second and third levels' 19%, so the far
+branches of the north arm arrived 0.3 ns later against the rest, and a
+tree balanced on the estimate to 0.299 ns of skew had 0.677 ns at global
+routing. Since the stage's limits below are judged on the placement
+estimate, a swap is also undone where its subtree would then arrive later
+than the 3.0 ns limit less the 0.04 ns margin on that estimate. The buffers beside a gate keep their
 clkbuf_16.
 
 The clock tree stage writes a table of every distribution buffer (level,
@@ -723,7 +738,11 @@ rule. The capture flops of each macro port hang on group buffers of their
 own (clkbuf_16, at most 8 flops each, in order along the macro's edge), and
 each macro clock pin on a chain of three strong lag buffers beside the pin,
 one stage more than the group's own, so that the pin follows its capture
-flops by two stages. One tap of the row's own drives the group buffers and
+flops by two stages. A pin on the macro's far side from its capture
+flops (the coefficient RAMs' write port, clk0, which lies on the edge away
+from the read port) has the head of its chain beside the capture flops, so
+that the row's tap net stays on their side of the macro and a lag stage
+drives the crossing, whose delay the lag absorbs. One tap of the row's own drives the group buffers and
 the chains' heads, so that the capture flops and their macro's pins part
 only below it and OCV acts on their short unshared paths alone. It is a
 buf_16 with up to 0.25 pF, since its net spans the macro, and it takes a

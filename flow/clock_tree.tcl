@@ -14,6 +14,7 @@ set tree_leaf_span 100.0               ;# um
 set tree_leaf_load 0.08                ;# pF, clock pin slew at typical
 set tree_group_size 8                  ;# capture registers on one group buffer
 set tree_lag_master sky130_fd_sc_hd__clkbuf_16
+set tree_far_pin 200.0                 ;# um from a row's group buffers to a macro pin on the far side
 
 # Cell and load limit (pF) of each level. gate_buffer sits beside a clock
 # gate and serves as the third level under it; the gate's own net carries
@@ -323,14 +324,25 @@ proc schedule_nodes {rows} {
       lappend row_nodes [iterm_node [$buffer findITerm A]]
     }
     set stages {}
+    lassign [node_centre $row_nodes] group_x group_y
     foreach pin [dict get $row pins] {
       set iterm [$macro findITerm $pin]
       set head [odb::dbNet_create $block clock_lag_${name}_${pin}_head]
       $head setSigType CLOCK
       $iterm connect $head
       set count [expr {max(1, int(round([dict get $row lag_ns] / $::lag_stage_delay))) + 1}]
+      # A pin on the macro's far side from the capture registers has its
+      # chain's head beside them, so that the row tap's net stays on their
+      # side and a lag stage drives the crossing, which the lag absorbs.
+      lassign [pin_centre $iterm] pin_x pin_y
+      set far [expr {abs([ord::dbu_to_microns $pin_x] - $group_x) + abs([ord::dbu_to_microns $pin_y] - $group_y) >
+        $::tree_far_pin}]
       for {set stage 1} {$stage <= $count} {incr stage} {
-        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage [pin_centre $iterm] $::tree_lag_master
+        set location [pin_centre $iterm]
+        if {$stage == 1 && $far} {
+          set location [lmap value [clear_of_macros $group_x $group_y $row_nodes] { ord::microns_to_dbu $value }]
+        }
+        insert_clock_buffer [list $iterm] clock_lag_${name}_${pin}_$stage $location $::tree_lag_master
       }
       lappend row_nodes [iterm_node [[$block findInst clock_lag_${name}_${pin}_1] findITerm A]]
       dict set stages $pin $count
@@ -591,6 +603,25 @@ set tree_ladders {
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2}
 }
+# The balance reads the parasitics that the stage sets here: global routing's,
+# once the stage has routed the tree (see flow/cts.tcl). A second view, when
+# set, holds every subtree to a ceiling of its own as well: the placement
+# estimate against the stage's limit, which the stage judges on it.
+set tree_parasitics -placement
+set tree_check_parasitics {}
+set tree_check_target 0.0
+
+# The latest arrival below each buffer on the balance's parasitics, and on
+# the check's (when set), with the balance's left in place.
+proc balance_view {chains} {
+  estimate_parasitics {*}$::tree_parasitics
+  lassign [subtree_latest $chains] latest
+  if {$::tree_check_parasitics eq ""} { return [list $latest {}] }
+  estimate_parasitics {*}$::tree_check_parasitics
+  lassign [subtree_latest $chains] check
+  estimate_parasitics {*}$::tree_parasitics
+  return [list $latest $check]
+}
 set tree_balance_step 0.06              ;# ns at ss, about one rung of a ladder
 set tree_balance_margin 0.04            ;# ns below the latest register, for legalisation
 
@@ -631,6 +662,33 @@ proc subtree_latest {chains} {
   return [list $latest $overall]
 }
 
+# SPEED-UP
+# The first split starts on clkbuf_16, for the trunk's sake, but a branch
+# that sets the latest register gains more from a buf_16 (about 0.09 ns on a
+# 0.37 pF sector at ss) than its 6 fF more on the trunk costs the rest
+# (about 0.006 ns). Each first-split buffer whose subtree arrives within two
+# balance steps of the latest register takes buf_16 before the balance.
+set tree_fast_first sky130_fd_sc_hd__buf_16
+proc speed_latest_branches {reference_net} {
+  set chains [register_ancestors $reference_net]
+  estimate_parasitics {*}$::tree_parasitics
+  lassign [subtree_latest $chains] latest overall
+  set swapped {}
+  dict for {name level} $::tree_nets {
+    if {$level ne "first"} continue
+    set driver [[driver_iterm [[ord::get_db_block] findNet $name]] getInst]
+    if {![dict exists $latest $driver] || [$driver findITerm A] eq "NULL"} continue
+    if {[dict get $latest $driver] < $overall - 2 * $::tree_balance_step} continue
+    if {[[$driver getMaster] getName] eq $::tree_fast_first} continue
+    $driver swapMaster [[ord::get_db] findMaster $::tree_fast_first]
+    lappend swapped [$driver getName]
+  }
+  estimate_parasitics {*}$::tree_parasitics
+  lassign [subtree_latest $chains] latest after
+  return [format "first-split buffers on the latest branches to buf_16: %d (%s), latest %.3f to %.3f ns" \
+    [llength $swapped] [join $swapped] $overall $after]
+}
+
 proc balance_tree {reference_net rounds} {
   set chains [register_ancestors $reference_net]
   set levels {}
@@ -647,8 +705,7 @@ proc balance_tree {reference_net rounds} {
   }
   set settled {}
   set lines {}
-  estimate_parasitics -placement
-  lassign [subtree_latest $chains] latest
+  lassign [balance_view $chains] latest check
   # The target is the latest unscheduled register: a late capture group has
   # the schedule's tolerance, and as the target it slowed the whole tree to
   # its own arrival (3.034 ns against 2.868 ns unscheduled, run 012).
@@ -658,6 +715,7 @@ proc balance_tree {reference_net rounds} {
     dict for {inst level} $levels {
       if {![dict exists $latest $inst] || [dict exists $settled $inst]} continue
       if {$target - [dict get $latest $inst] <= 1.5 * $::tree_balance_step} continue
+      if {$check ne "" && $::tree_check_target - [dict get $check $inst] <= 1.5 * $::tree_balance_step} continue
       set ladder [dict get $::tree_ladders $level]
       set rung [lsearch $ladder [[$inst getMaster] getName]]
       if {$rung < 0 || $rung == [llength $ladder] - 1} continue
@@ -678,20 +736,16 @@ proc balance_tree {reference_net rounds} {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
     if {![dict size $tried]} break
-    estimate_parasitics -placement
-    lassign [subtree_latest $chains] latest
+    lassign [balance_view $chains] latest check
     set restored 0
     dict for {inst master} $tried {
-      if {[dict get $latest $inst] > $target} {
+      if {[dict get $latest $inst] > $target || ($check ne "" && [dict get $check $inst] > $::tree_check_target)} {
         $inst swapMaster $master
         dict set settled $inst 1
         incr restored
       }
     }
-    if {$restored} {
-      estimate_parasitics -placement
-      lassign [subtree_latest $chains] latest
-    }
+    if {$restored} { lassign [balance_view $chains] latest check }
     lappend lines [format "balance round %d: target %.3f ns, %d buffers slowed, %d restored" $round $target \
       [expr {[dict size $tried] - $restored}] $restored]
   }

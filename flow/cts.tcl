@@ -64,10 +64,49 @@ foreach round {1 2 3 4} {
 detailed_placement
 estimate_parasitics -placement
 
+# TRIAL ROUTE
+# The placement estimate falls short on the upper levels' long nets, which
+# detour round the macros and run at double width: on run 012's tree, global
+# routing loaded the first split's nets 26% above it (median, up to 68%) and
+# the second and third levels' 19%, so the far branches of the L's north arm
+# arrived 0.3 ns later against the rest, and a tree with 0.299 ns of skew at
+# placement had 0.677 ns at global routing. The stage therefore routes the
+# design globally, with the routing stages' layers and the trunk's rule, and
+# trims the schedule and balances the tree on those parasitics. The limits
+# below are still judged on placement parasitics, so the balance also keeps
+# every subtree within the stage's 3.0 ns, less its margin, on them.
+puts "route: clock trunk nets on the double rule: [join [assign_trunk_ndr clock_port $clock_trunk_levels]]"
+set_routing_rules
+set start [clock seconds]
+global_route
+estimate_parasitics -global_routing
+set tree_parasitics -global_routing
+set tree_check_parasitics -placement
+set tree_check_target [expr {$tree_latest_limit - $tree_balance_margin}]
+puts "time trial global_route [expr {[clock seconds] - $start}] s"
+lassign [unscheduled_arrivals core_clk] latest earliest
+set trial_before [format "global routing before the balance: latest %.3f ns, skew %.3f ns" $latest \
+  [expr {$latest - $earliest}]]
+puts $trial_before
+foreach round {1 2} {
+  puts [trim_group_offsets $schedule $groups core_clk]
+  estimate_parasitics -global_routing
+  set groups [trim_skew_schedule $schedule $groups]
+  estimate_parasitics -global_routing
+}
+
 # BALANCE
+set speed_up [speed_latest_branches core_clk]
+puts $speed_up
 set balance [balance_tree core_clk 10]
 puts $balance
 puts [report_skew_schedule $groups core_clk]
+lassign [unscheduled_arrivals core_clk] latest earliest
+set trial_after [format "global routing after the balance: latest %.3f ns, skew %.3f ns" $latest \
+  [expr {$latest - $earliest}]]
+puts $trial_after
+set tree_parasitics -placement
+set tree_check_parasitics {}
 
 detailed_placement
 connect_supplies
@@ -100,7 +139,10 @@ if {[llength $misses]} { error "clocks: tree limits missed" }
 read_constraints constraints/rxeq_func.sdc
 estimate_parasitics -placement
 set out [open $reports/4_cts.txt w]
+puts $out $trial_before
+puts $out $speed_up
 puts $out $balance
+puts $out $trial_after
 puts $out $tree_summary
 puts $out $tree_figures
 puts $out $tree_paths

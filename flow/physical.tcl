@@ -69,3 +69,15 @@ set placement_density 0.60
 set min_routing_layer met1
 set max_routing_layer met5
 
+# ROUTING LAYERS
+# Shared by the routing stages and the clock tree stage's trial route.
+# Reduced capacity on the lower layers keeps room for pin access and the
+# met1 rails; the clock stays on met3 and up.
+proc set_routing_rules {} {
+  set_routing_layers -signal met1-met5 -clock met3-met5
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.15
+  set_global_routing_layer_adjustment met4 0.15
+  set_global_routing_layer_adjustment met5 0.15
+}

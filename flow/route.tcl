@@ -10,18 +10,6 @@ set reports $build_dir/reports
 set step $::env(ROUTE_STEP)
 set diode_cell sky130_fd_sc_hd__diode_2
 
-# ROUTING LAYERS
-# Reduced capacity on the lower layers keeps room for pin access and the
-# met1 rails; the clock stays on met3 and up.
-proc set_routing_rules {} {
-  set_routing_layers -signal met1-met5 -clock met3-met5
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
-  set_global_routing_layer_adjustment met3 0.15
-  set_global_routing_layer_adjustment met4 0.15
-  set_global_routing_layer_adjustment met5 0.15
-}
-
 # SRAM ANTENNA
 # The SRAM's LEF gives its inputs no gate area, so no antenna rule would
 # protect them. Each input gets the 0.06 um2 that the run-time copy of the
