@@ -41,3 +41,8 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,4_cts,func,,,,,,,"dev build rxeq2 to rxeq4 (schedule rows on taps of their own): the tree stage stopped on its limits each time; rxeq4: latest 3.111 ns at ss, first-split nets 0.37 and 0.31 pF over 0.30, trunk 0.37 pF"
 011,5_route,func,,,,,,,"dev build, the tree of the first 4_cts row routed in detail by hand (83 min, 8 threads, shared machine), the flow's OpenRCX at ss and ff: clock check insertion 3.379 ns and skew 0.661 ns at ss, 1.255 and 0.245 ns at ff, PASS; capture order and schedule FAIL; no repair or hold ECO"
 011,4_cts,func,,,,,,,"dev build rxeq5 at b90a83b: no net over its limit, skew 0.355 ns, latest register 3.032 ns at ss over the stage's 3.0 ns, stage stopped"
+012,4_cts,func,,,,,,,"build A (make signoff from an empty build folder at a347f9b, first split on clkbuf_16): the tree stage stopped, latest register 3.001 ns over 3.0, skew 0.366 ns; the balance's target had come from coef0's capture registers at 3.034 ns"
+012,4_cts,func,1.445,0.000,-1.096,,,692412,"build B (make signoff from an empty build folder at c054231): tree stage passed, latest unscheduled register 2.812 ns, skew 0.299 ns at ss with placement parasitics, no net over its limit; hold with both corners loaded"
+012,5_1_grt,func,0.577,0.000,-1.215,0,,704742,"build B: clock check on global routing's parasitics insertion 3.345 ns, skew 0.677 ns at ss (1.279, 0.227 ns at ff) PASS, capture order PASS, schedule FAIL (lanes 0 and 1 rows, up to +0.414 ns); make stopped before detailed routing"
+012,5_route,func,,,,,,,"build B taken on by hand past the clock check as a dev run: detailed routing 55 min; clock check with the flow's extraction on sign-off's rules 3.276 ns and 0.555 ns at ss, 1.204 and 0.224 ns at ff PASS, capture order PASS, schedule FAIL by 8 to 18 ps"
+012,4_cts,func,,,,,,,"dev tree stage exp9 (the tree of 26e833e) on build B's placement: 2.951 ns and 0.435 ns at placement, 3.134 ns and 0.350 ns on the stage's trial global route; dev preview of global routing without the stage's repair and hold steps 3.124 ns and 0.456 ns at ss, 1.243 and 0.208 ns at ff, every schedule row within tolerance, served hold slack negative"

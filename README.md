@@ -19,23 +19,28 @@ and stands in `signoff/pending`: the core_clk insertion and skew at ss
 (section Closed and open). **The block is therefore not signed off**, though
 every sign-off check and every other project check passes.
 
-Release 1.1 is under way. Run 011 replaced the stock tree builder on
-core_clk with the flow's own script, which builds six stages for every
-register to a load limit per level. At placement its latest unscheduled
-register arrives at 2.931 ns and their skew is 0.367 ns at ss (release 1.0's
-tree: 3.84 and 1.12 ns), and on global routing's parasitics the clock check
-reads 3.305 ns and 0.558 ns against the 3.5 and 0.7 ns targets. Routed in
-detail and extracted by the flow's own step, that tree passes at both
-corners for the first time (3.379 ns and 0.661 ns at ss, 1.255 and
-0.245 ns at ff), with little to spare. Capture order and the schedule
-failed on it, on groups whose capture registers and macro pins parted at
-the root. The fix for them (a tap of its own for each schedule row) made the
-far north-west branches the latest, and at the head of main the tree stage
-stops on its own limits: the latest register arrives at 3.032 ns against
-the stage's 3.0 ns. No layout of run
-011 was routed in detail or signed off, so every figure in the targets table
-below except where it names run 011 is release 1.0's (run record "Run 011: a
-clock tree planned stage by stage").
+Release 1.1 is under way and not built. Runs 011 and 012 replaced the
+stock tree builder on core_clk with the flow's own script, which builds six
+stages for every register to a load limit per level. In run 012 the tree
+stage passed its limits in a `make signoff` from an empty build folder
+(latest unscheduled register 2.812 ns, skew 0.299 ns at placement, against
+3.0 and 0.5 ns), and on global routing's parasitics the clock check read
+3.345 ns and 0.677 ns against the 3.5 and 0.7 ns targets, with capture
+order met, but the skew schedule missed on the rows of lanes 0 and 1 (up
+to +0.414 ns against 0.35 ns), so make stopped before detailed routing.
+Taken on by hand as a dev run and routed, that tree passes insertion, skew
+and capture order at both corners with the flow's own extraction (3.276 and
+0.555 ns at ss, 1.204 and 0.224 ns at ff) and misses the schedule by 8 to
+18 ps. The placement estimate puts the north arm 0.3 ns early, so the tree
+stage at the head of main now routes the design globally and balances on
+those parasitics; on run 012's placement it reads 2.951 ns and 0.435 ns at
+placement and, in a dev preview without the stage's repair and hold steps,
+3.124 ns and 0.456 ns at global routing with every schedule row within its
+tolerance. No `make signoff` at the head of main has been run to its end,
+so every figure in the targets table below except where it names run 011
+or 012 is release 1.0's (run records "Run 011: a clock tree planned stage
+by stage" and "Run 012: the planned tree through the tree stage and global
+routing").
 
 ## Targets and results
 
@@ -52,8 +57,8 @@ Figures are from run 009's final database (built at c48dd15), judged by `make si
 | 256-QAM convergence with dithered rounding | MSE at or below -38 dB | -40.2 to -43.2 dB on all pairs | run record "Model convergence run" |
 | Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.079 ns func at ss (scan_in[2] to the head of scan chain 2; +1.308 tt, +1.864 ff); +8.923 ns shift at 40 ns | run 009, sign-off |
 | Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.169 ns ss, +0.038 ns ff; outputs +0.349 ns at ff (run 008: -0.016 ns on s_axi_rdata[25]); shift +0.038 ns ff | run 009, sign-off |
-| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps). The fourth tree (run 011): 2.931 ns at placement, 3.305 ns at ss and 1.317 ns at ff on global routing's parasitics, 3.379 ns at ss and 1.255 ns at ff routed with the flow's extraction (capture order failing), not sign-off's | run 010, clock check; run 011, tree stage and clock check |
-| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff. Run 011: 0.367 ns at placement, 0.558 ns at ss and 0.237 ns at ff on global routing's parasitics, 0.661 ns at ss and 0.245 ns at ff routed with the flow's extraction | run 010, clock check; run 011 |
+| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | **missed**: 4.189 ns at ss (mean 3.577 ns), 1.543 ns at ff; missed at ss in three attempts (4.46 ns in run 004, 4.002 ns in run 007, 4.189 ns in run 008, whose tree run 009 keeps). The fourth tree: run 011, 3.379 ns at ss and 1.255 ns at ff routed with the flow's extraction (capture order failing); run 012 (build B, c054231), 2.812 ns at placement, 3.345 ns at ss and 1.279 ns at ff on global routing's parasitics, 3.276 ns at ss and 1.204 ns at ff routed with the flow's extraction (capture order met, schedule missed by 8 to 18 ps), not sign-off's | run 010, clock check; runs 011 and 012, tree stage and clock check |
+| Skew among unscheduled flops | 0.7 ns | **missed**: 1.219 ns at ss, 0.446 ns at ff. Run 011: 0.661 ns at ss and 0.245 ns at ff routed with the flow's extraction. Run 012 (build B): 0.299 ns at placement, 0.677 ns at ss and 0.227 ns at ff on global routing's parasitics, 0.555 ns at ss and 0.224 ns at ff routed with the flow's extraction | run 010, clock check; runs 011 and 012 |
 | Scheduled offsets | within 2.0 ns | worst +0.740 ns (a lagged SRAM clock pin) | run 010, clock check |
 | Skew schedule table | each offset pin, intended and achieved at both corners, path served and slack | 28 of 28 arrivals within the derived 0.35 ns of their intended value (worst +0.290 ns at ss); every served path keeps positive slack at both corners | run 010, clock check |
 | Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.086 ns at ff, +0.362 ns at ss | run 010, clock check |
@@ -156,8 +161,9 @@ repeated for every mutant that no faster run catches. At ff71b7b, on an idle
 machine and without that run, it took 11 min.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq
-(synthesis, floorplan, placement, the clock tree, which stops there if a
-net is over its level's load or the tree misses 3.0 ns or 0.5 ns of skew at
+(synthesis, floorplan, placement, the clock tree, which routes the design
+globally to balance the tree on those parasitics and stops there if a net
+is over its level's load or the tree misses 3.0 ns or 0.5 ns of skew at
 placement, global routing, the clock check on global routing's parasitics,
 which must pass before detailed routing starts, detailed routing, then four stages on
 the routed database: a repair of slew, capacitance and setup on sign-off's
@@ -168,7 +174,10 @@ shift through every chain, four-state, clock targets with capture order and
 the skew schedule table, hold-buffer share, SRAM input transitions, and the
 views against the layout). It fails where any of them fails. Every stage is keyed by the
 content of its inputs and is redone only when they change. The flow runs 4
-threads to placement and 8 from the clock tree on.
+threads to placement and 8 from the clock tree on. In run 012, on this
+machine alone, an empty build folder reached the end of placement in
+7.4 min, the tree stage took 8.6 min (before the trial route was added),
+global routing 7.9 min and detailed routing 55 min.
 
 Run 009 went through it in a clean clone whose build folder was seeded with
 run 008's stage results up to the repair stage, whose inputs had not changed;
@@ -191,10 +200,12 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 ## Release
 
 Release 1.1 is not built yet. It needs `make signoff` from an empty build
-folder at a commit on main once the run 011 tree passes its stage's limits
-and the clock check at global routing, then the views, the tables and the
-release run. Until then `make signoff` at the head of main stops at the
-clock tree stage.
+folder at a commit on main whose tree passes the clock check at global
+routing and after extraction, then the views, the tables and the release
+run. In run 012, `make signoff` at c054231 stopped at the clock check before
+detailed routing (skew schedule), and one at a347f9b at the tree stage
+(3.001 ns against 3.0 ns). A third, at 26e833e, was started and did not
+finish within the run; its record says how far it got.
 
 Release 1.0 is commit ff71b7b. `make signoff` gave SIGNOFF PASS at
 7e68626, which differs from it only in records and documents, in run 009's
