@@ -155,6 +155,74 @@ are the longest of the tree: coef0's path passes a first-split net of
 1.7 mm (275 fF estimated, 374 fF routed) and a second-level net that
 crosses the macro (170 fF, 271 fF).
 
+The stage table against the measured tree
+-----------------------------------------
+
+The specification's stage table (ungated path, each level at its load
+limit) against the latest unscheduled register's path of build B, at the
+tree stage (placement estimate), on global routing's parasitics and routed
+(the flow's extraction on sign-off's rules), each cell as load and delay at
+ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage table
+     - Build B, tree stage
+     - Build B, global routing
+     - Build B, routed
+   * - register
+     - 
+     - lane[0].mac.coef_csb0_reg at (34, 2498) um
+     - lane[0].mac.hist_ram.wmask0[2]_reg at (943, 2542) um
+     - the same
+   * - root (buf_16)
+     - 0.27 pF, 0.46 ns
+     - 0.333 pF, 0.516 ns
+     - 0.360 pF, 0.549 ns
+     - 0.362 pF, 0.509 ns
+   * - first split
+     - clkbuf_16, 0.30 pF, 0.68 ns
+     - clkbuf_16, 0.275 pF, 0.716 ns
+     - buf_8, 0.270 pF, 0.814 ns
+     - buf_8, 0.233 pF, 0.739 ns
+   * - second level
+     - buf_16, 0.20 pF, 0.51 ns
+     - buf_16, 0.170 pF, 0.489 ns
+     - buf_12, 0.210 pF, 0.604 ns
+     - buf_12, 0.196 pF, 0.508 ns
+   * - third level
+     - buf_16, 0.12 pF, 0.38 ns
+     - buf_16, 0.060 pF, 0.321 ns
+     - buf_16, 0.056 pF, 0.351 ns
+     - buf_16, 0.061 pF, 0.341 ns
+   * - tap
+     - buf_12, 0.12 pF, 0.36 ns
+     - buf_12, 0.097 pF, 0.307 ns
+     - clkbuf_8, 0.143 pF, 0.497 ns
+     - clkbuf_8, 0.149 pF, 0.486 ns
+   * - leaf
+     - clkbuf_16, 0.08 pF, 0.37 ns
+     - clkbuf_16, 0.030 pF, 0.304 ns
+     - clkbuf_16, 0.005 pF, 0.352 ns
+     - clkbuf_16, 0.004 pF, 0.363 ns
+   * - arrival
+     - 2.77 ns
+     - 2.812 ns
+     - 3.345 ns
+     - 3.276 ns
+
+At the tree stage the latest path keeps to the table within 0.04 to
+0.06 ns a level, except the root, whose trunk carries 17 first-split
+buffers where the table has pins of 0.13 pF. After routing the latest
+register is one that the placement estimate held early: a lone flop in the
+strip above lane 0's history RAM, whose tap stands below the macro, so that
+the tap's net crosses it (0.097 pF of tap net at placement on the earlier
+path, 0.143 pF here at global routing), and the balance had slowed that tap
+to clkbuf_8 and its first split to buf_8. The arrivals include the wires'
+own delay, which the table leaves out.
+
 Dev tree stages on build B's placement
 --------------------------------------
 
