@@ -218,8 +218,8 @@ At the tree stage the latest path keeps to the table within 0.04 to
 buffers where the table has pins of 0.13 pF. After routing the latest
 register is one that the placement estimate held early: a lone flop in the
 strip above lane 0's history RAM, whose tap stands below the macro, so that
-the tap's net crosses it (0.097 pF of tap net at placement on the earlier
-path, 0.143 pF here at global routing), and the balance had slowed that tap
+the tap's net crosses it (0.143 pF at global routing against its 0.12 pF
+limit), and the balance had slowed that tap
 to clkbuf_8 and its first split to buf_8. The arrivals include the wires'
 own delay, which the table leaves out.
 
