@@ -154,11 +154,12 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database. A clean-clone run
-of `.ci/run` at commit a9c2126 took 25.8 min on this machine (15 cores, the
-flow pinned at 4 threads) and passed, while two layout runs shared the
-machine; the mutants took 775 s of it, since the bench's 63 s RESTARTS run is
-repeated for every mutant that no faster run catches. At ff71b7b, on an idle
-machine and without that run, it took 11 min.
+of `.ci/run` with an empty HOME at commit 4804cd0 took 16.5 min on this
+machine (15 cores, the flow pinned at 4 threads) and passed, while two
+layout runs shared the machine (run 012). At a9c2126 it took 25.8 min under
+a heavier load, of which the mutants took 775 s, since the bench's 63 s
+RESTARTS run is repeated for every mutant that no faster run catches; at
+ff71b7b, on an idle machine and without that run, 11 min.
 
 `make signoff` rebuilds every stage from the committed files into build/rxeq
 (synthesis, floorplan, placement, the clock tree, which routes the design
