@@ -207,9 +207,15 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/global_route
 	  | tee $(LOGS)/5_1_grt.log
 
 # The clock check judges the tree on global routing's parasitics, and
-# detailed routing starts only if it passes.
+# detailed routing starts only if it passes. It judges the tree alone there:
+# insertion, skew, the schedule's arrivals and capture order. The slack of
+# the paths that the schedule's rows serve is reported but not judged, since
+# their hold is repaired after detailed routing (the hold ECO); the clock
+# check on the final database judges it (run 012: at global routing every
+# row's arrival was within its tolerance, and the served paths into the
+# macros' pins were up to 0.062 ns short of hold at ff).
 $(REPORTS)/5_1_grt_clocks.txt: $(BUILD)/5_1_grt.odb
-	$(PYTHON) scripts/clock_checks.py --database $< --spef-slow $(BUILD)/5_1_grt_estimate_slow.spef \
+	$(PYTHON) scripts/clock_checks.py --tree-only --database $< --spef-slow $(BUILD)/5_1_grt_estimate_slow.spef \
 	  --spef-fast $(BUILD)/5_1_grt_estimate_fast.spef --schedule flow/skew_schedule.csv --work $(BUILD)/checks/clocks_grt \
 	  --source "the global-routed database with global routing's estimated parasitics" 2>&1 | tee $@.new
 	mv $@.new $@

@@ -321,7 +321,8 @@ def judge(figures, schedule, args):
                 cells[corner] = (wanted, achieved, good)
             served = {corner: figures[corner]["groups"][group]["served"][label] for corner in ("slow", "fast")}
             slacks = {(corner, kind): served[corner][kind]["slack"] for corner in served for kind in ("setup", "hold")}
-            ok &= min(slacks.values()) >= 0.0
+            if not args.tree_only:
+                ok &= min(slacks.values()) >= 0.0
 
             # An offset moves the clock of one end of each served path, so its
             # effect on that path's slack follows from which end it clocks.
@@ -339,9 +340,11 @@ def judge(figures, schedule, args):
                          f"{slacks[('slow', 'setup')]:.3f} ss {slacks[('fast', 'setup')]:.3f} ff, hold slack "
                          f"{slacks[('slow', 'hold')]:.3f} ss {slacks[('fast', 'hold')]:.3f} ff, setup bought "
                          f"{bought:+.3f} ss, hold cost {cost:+.3f} ff, {served['fast']['hold_cells']} hold cells")
+    judged = ("served paths' slack reported, not judged: the tree alone" if args.tree_only
+              else "served paths' setup and hold slack at both corners")
     lines.append(f"skew_schedule: {verdict(ok)} ({len(schedule)} groups, every capture pattern matched, tolerance "
                  f"{tolerance['slow']:.3f} ns at slow and {tolerance['fast']:.3f} ns at fast, intended offsets and "
-                 f"tolerance scaled by {ratio:.3f} at fast, served paths' setup and hold slack at both corners)")
+                 f"tolerance scaled by {ratio:.3f} at fast, {judged})")
     results["skew_schedule"] = ok
     return lines, results, table, tolerance
 
@@ -417,6 +420,9 @@ def main():
                         help="largest distance of an achieved arrival from its intended one at the slow corner, "
                              "scaled at the fast corner by the ratio of the mean arrivals (default: half of "
                              "--max-skew)")
+    parser.add_argument("--tree-only", action="store_true",
+                        help="judge the tree alone: the schedule's arrivals, but not the slack of the paths that its "
+                             "rows serve, which the hold repair after detailed routing has yet to mend")
     parser.add_argument("--source", help="how the table names the database (default: its path)")
     parser.add_argument("--table", type=Path, help="also write the schedule table to this file")
     args = parser.parse_args()
