@@ -719,7 +719,11 @@ is over its level's limit, the latest unscheduled flop arrives later than
 Routing and extraction added 0.35 to 0.40 ns to the insertion in runs 007
 to 010, so 3.0 ns leaves the 3.5 ns target met. The project's clock check
 judges the tree again on global routing's parasitics, and detailed routing
-starts only if it passes. The trunk and the first split's nets route at
+starts only if it passes. There it judges the tree alone (insertion, skew,
+the schedule's arrivals and capture order) and reports the slack of the
+paths that the schedule's rows serve without judging it, since their hold
+is repaired after detailed routing; the check on the final database judges
+that slack too. The trunk and the first split's nets route at
 double width and spacing on the clock layers (met3 to met5), where their
 northward runs take met4, the vertical layer, and cross no met5 strap.
 

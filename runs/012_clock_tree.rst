@@ -42,6 +42,14 @@ and then the clock check on the stage's estimated parasitics.
        routing 7.9 (26 min in all)
      - tree stage passed; the clock check at global routing failed on the
        schedule, and make stopped before detailed routing
+   * - C (``make signoff``)
+     - 26e833e: the tree balanced on a trial global route in the stage
+     - synthesis to placement 9.4 min (two layout runs sharing the
+       machine), tree stage 16.9 and its hold step 1.4, global routing 7.1
+       (36 min in all)
+     - tree stage passed; at global routing every schedule row arrived
+       within its tolerance, and the check failed on the served paths'
+       hold slack, so make stopped before detailed routing
 
 Build A: the trunk's pins and a late capture group
 --------------------------------------------------
@@ -280,6 +288,42 @@ Dev tree stages on build B's placement
        arrival within tolerance at both corners; FAIL on served hold
        slack (down to -0.064 ns at ss and -0.117 ns at ff, no hold repair
        in the preview)
+
+Build C: the tree of 26e833e from an empty build folder
+-------------------------------------------------------
+
+``make signoff`` at 26e833e in a clean clone with an empty build folder
+reproduced exp9's tree stage exactly (2.951 ns latest, 0.435 ns skew at
+placement; 3.222 ns and 0.881 ns on the trial route before the balance).
+The clock check at global routing (``reports/5_1_grt_clocks.txt.new``):
+
+.. code-block:: text
+
+   clock_targets slow: PASS insertion 3.119 ns (max 3.5), skew 0.459 ns (max 0.7)
+   clock_targets fast: PASS insertion 1.237 ns (max 3.5), skew 0.206 ns (max 0.7)
+   capture_order: PASS
+   skew_schedule: every row's arrival within tolerance at both corners (coef1 clk1
+        +0.597 ns at ss against +0.450 +-0.350, history2 clk1 +0.259 ns at ff)
+   skew_schedule: FAIL on served paths' hold slack, -0.013 to -0.062 ns at ff
+        (update0, coef1, update1, coef2, coef3) and -0.001 ns at ss (coef1 clk1)
+
+The failing slacks are hold on the paths into the macros' pins, which the
+flow repairs after detailed routing (the hold ECO); at global routing no
+hold repair has run since the tree stage's. The check at global routing
+now judges the tree alone (8844c2f): insertion, skew, the schedule's
+arrivals and capture order, with the served paths' slack reported and left
+to the check on the final database. That mode passes build C's database
+and fails build B's (its late rows), both run by hand on their global-route
+databases:
+
+.. code-block:: text
+
+   build C: PASS clock_targets, PASS capture_order, PASS skew_schedule
+   build B: PASS clock_targets, PASS capture_order, FAIL skew_schedule
+
+Build C's clone was then moved to 8844c2f by hand, as a dev run and not a
+release, and ``make signoff`` went on from its stages, whose keys that
+commit leaves unchanged.
 
 What each change found
 ----------------------

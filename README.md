@@ -166,7 +166,8 @@ ff71b7b, on an idle machine and without that run, 11 min.
 globally to balance the tree on those parasitics and stops there if a net
 is over its level's load or the tree misses 3.0 ns or 0.5 ns of skew at
 placement, global routing, the clock check on global routing's parasitics,
-which must pass before detailed routing starts, detailed routing, then four stages on
+which must pass before detailed routing starts and there judges the tree
+alone, reporting the served paths' slack that the hold ECO mends later, detailed routing, then four stages on
 the routed database: a repair of slew, capacitance and setup on sign-off's
 extraction, a second electrical repair on the repaired database's own
 extraction, a setup stage, and the hold ECO), builds the hand-off views, runs
