@@ -14,6 +14,47 @@ set stage 5_4_setup
 # repairs antennas. The func constraints keep scan_en and test_mode held, as
 # sign-off's func mode does.
 
+# The long-wire repeaters (wire*) on the paths from the scan_in ports,
+# through other buffers, to their loads, each taken out of its chain.
+proc scan_in_repeaters {} {
+  set removed {}
+  set seen {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} continue
+      set again 1
+      while {$again} {
+        set again 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set output [$inst findITerm X]
+          if {$output eq "NULL" || ![string match *buf_* [[$inst getMaster] getName]]} continue
+          if {[string match wire* [$inst getName]]} {
+            lappend removed [$inst getName]
+            remove_chain_buffer $inst
+            set again 1
+            break
+          }
+        }
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [string match *buf_* [[[$iterm getInst] getMaster] getName]] &&
+            [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $removed
+}
+
 switch -- $::env(SETUP_STEP) {
   repair {
     # DESIGN
@@ -34,14 +75,13 @@ switch -- $::env(SETUP_STEP) {
     # and the path came out 0.47 ns slower than run 008's single wire, which
     # had met setup by +0.413 ns with 63 diodes on it; with the diodes gone,
     # one buf_16 drives the wire again. repair_timing did not take them out
-    # (it resized three cells and left -0.313 ns). A name that is not found
-    # stops the stage.
-    foreach name {wire1556 wire1557} {
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL"} { error "setup stage: repeater $name not found" }
-      remove_chain_buffer $inst
-      puts $out "repeater $name removed"
-    }
+    # (it resized three cells and left -0.313 ns). The chains are ordered
+    # from placement since run 011, so each scan_in lies near its chain's
+    # head, and the stage removes whatever long-wire repeater (wire*) it
+    # finds between a scan_in port and its loads, and reports the names. In
+    # run 012 the names of run 009 no longer existed and stopped the stage.
+    set removed [scan_in_repeaters]
+    puts $out "repeaters removed from scan_in paths: [llength $removed] [join $removed]"
 
     # REPAIR
     # The nets over a limit on their extracted wires, then setup.
