@@ -163,6 +163,39 @@ are the longest of the tree: coef0's path passes a first-split net of
 1.7 mm (275 fF estimated, 374 fF routed) and a second-level net that
 crosses the macro (170 fF, 271 fF).
 
+Build B after routing
+---------------------
+
+The same dev run went on through the repair and electrical stages. The
+setup stage then stopped at once: it removed two long-wire repeaters on the
+scan_in[2] path by their names in run 009's database (wire1556, wire1557),
+and a missing name stopped it by design. With the chains ordered from
+placement since run 011 no such repeater exists. The stage now walks each
+scan_in path and removes whatever long-wire repeater it finds (cdee054); run
+again on build B's electrical database (the file copied into that clone by
+hand) it removed none and kept setup at +0.587 ns at ss, and the hold ECO,
+the final database and the GDS followed. The flow's own timing of the
+final database, one corner a session:
+
+.. code-block:: text
+
+   func slow all          wns    0.613  tns      0.000
+   func slow all          hold   0.138
+   func fast all          wns    2.152  tns      0.000
+   func fast all          hold   0.030
+   shift slow all         wns    9.060
+   shift fast all         hold   0.030
+   cells 711947 um2, hold cells 111 with 1111 um2 (0.16%)
+
+The setup stage's electrical count also shows a miss that no earlier run
+had: 24 SRAM read-address pins (addr1[1] to addr1[3] of all eight macros)
+at 0.45 to 0.80 ns of transition at ss against the specification's
+0.15 ns, each driven by a clkbuf_1 long-wire repeater that the repair
+stage put in front of the pin, and repair_nets left all 24. The project's
+SRAM input check would fail on them. Run 009 had 15 address pins over,
+at up to 0.194 ns, and the flow then read the macro's view without a
+transition limit; since run 011 it reads 0.15 ns.
+
 The stage table against the measured tree
 -----------------------------------------
 
