@@ -196,6 +196,16 @@ SRAM input check would fail on them. Run 009 had 15 address pins over,
 at up to 0.194 ns, and the flow then read the macro's view without a
 transition limit; since run 011 it reads 0.15 ns.
 
+Sign-off's run on build B's final database (dev, at c054231 with the
+setup stage of cdee054) failed its electrical group on one cell that the
+hold ECO added: hold1495, a dlygate4sd3_1 at (336, 1646) um beside its
+driver (lane[1].mac.coef_din0[30]_reg), drives the SRAM pin buffer
+sram_pin_buffer_132 at (333, 2078) um across lane 1's coefficient RAM,
+146.3 fF against 100.7 fF and 2.17 ns of slew against 1.5 ns at ss. Its
+slack group passed (42 of 42), and so did clocks, crossings, gate-level
+simulation, power and the rest that had reported when this record was
+written.
+
 The stage table against the measured tree
 -----------------------------------------
 
