@@ -201,10 +201,36 @@ setup stage of cdee054) failed its electrical group on one cell that the
 hold ECO added: hold1495, a dlygate4sd3_1 at (336, 1646) um beside its
 driver (lane[1].mac.coef_din0[30]_reg), drives the SRAM pin buffer
 sram_pin_buffer_132 at (333, 2078) um across lane 1's coefficient RAM,
-146.3 fF against 100.7 fF and 2.17 ns of slew against 1.5 ns at ss. Its
-slack group passed (42 of 42), and so did clocks, crossings, gate-level
-simulation, power and the rest that had reported when this record was
-written.
+146.3 fF against 100.7 fF and 2.17 ns of slew against 1.5 ns at ss. The
+run's verdict was SIGNOFF FAIL with 28 groups passed (slack 42 of 42, DRC,
+LVS, clocks, crossings, gate-level simulation, power and IR among them);
+besides electrical, ``rebuilt`` failed because views/ still holds release
+1.0's timing models, and ``record`` because the figures moved (setup
++0.587 ns against +0.079 ns, 140.2 mW against 148.1 mW, cell area
+711,950 um2 against 731,685 um2). No ``--record`` was given in that run.
+
+Build C routed
+--------------
+
+Build C's clone at cdee054 went on by hand (dev) through detailed routing
+(54 min). The clock check on its routed database, with the repair stage's
+extraction at ss and the same step at ff (the flow's OpenRCX on sign-off's
+rules, before the repair stages and the hold ECO):
+
+.. code-block:: text
+
+   clock_targets slow: PASS insertion 3.244 ns (max 3.5), skew 0.549 ns (max 0.7)
+   clock_targets fast: PASS insertion 1.208 ns (max 3.5), skew 0.215 ns (max 0.7)
+   capture_order: PASS
+   skew_schedule: every row's arrival within tolerance at both corners
+   skew_schedule: FAIL on served paths' hold slack, -0.002 to -0.069 ns at ff and
+        -0.048 ns at ss (coef1 clk1), paths into the macros' pins
+
+So the tree of 26e833e meets insertion, skew, offsets and capture order at
+both corners once routed, with 0.26 ns and 0.15 ns to spare at ss; what
+the final clock check still needs is the hold of the served paths, which
+the hold ECO after routing is there to mend, and which the project's check
+judges on the final database.
 
 The stage table against the measured tree
 -----------------------------------------
