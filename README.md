@@ -36,7 +36,17 @@ stage at the head of main now routes the design globally and balances on
 those parasitics; on run 012's placement it reads 2.951 ns and 0.435 ns at
 placement and, in a dev preview without the stage's repair and hold steps,
 3.124 ns and 0.456 ns at global routing with every schedule row within its
-tolerance. No `make signoff` at the head of main has been run to its end,
+tolerance. In a `make signoff` from an empty build folder at 26e833e (build
+C) the check at global routing read 3.119 and 0.459 ns, and routed (taken
+on by hand as a dev run) 3.244 and 0.549 ns at ss, 1.208 and 0.215 ns at ff
+with the flow's extraction, capture order and every schedule arrival met;
+the served paths' hold into the macros' pins (up to 0.069 ns short before
+the hold ECO) is still to be judged on a final database. Two more misses
+stand in the way of the release, both seen on build B's final database: 24
+SRAM read-address pins at 0.45 to 0.80 ns against the 0.15 ns input limit
+(long-wire repeaters on clkbuf_1 from the repair stage), and one hold-ECO
+delay cell driving 146 fF across a macro, which failed sign-off's electrical
+check. No `make signoff` at the head of main has been run to its end,
 so every figure in the targets table below except where it names run 011
 or 012 is release 1.0's (run records "Run 011: a clock tree planned stage
 by stage" and "Run 012: the planned tree through the tree stage and global
