@@ -209,6 +209,29 @@ besides electrical, ``rebuilt`` failed because views/ still holds release
 +0.587 ns against +0.079 ns, 140.2 mW against 148.1 mW, cell area
 711,950 um2 against 731,685 um2). No ``--record`` was given in that run.
 
+The project checks after it, on sign-off's extracted parasitics of build
+B's final database:
+
+.. code-block:: text
+
+   clock_targets slow: PASS insertion 3.284 ns (max 3.5), skew 0.563 ns (max 0.7)
+   clock_targets fast: PASS insertion 1.205 ns (max 3.5), skew 0.228 ns (max 0.7)
+   capture_order: PASS
+   skew_schedule: FAIL, coef0 and coef1 clock pins +0.305 to +0.313 ns at ff
+        against +0.166 +-0.129 ns (every row passes at ss)
+   hold_share: ERROR 6 delay cells carry no hold repair name, such as
+        clock_tap_919 (clkdlybuf4s18_2)
+   sram_input_transition: FAIL, 24 address pins over at ss and tt (worst
+        0.826 ns at ss, lane[1].mac.hist_ram.macro/addr1[2], clkbuf_1 at 93 um)
+
+This is the first tree of the block whose insertion and skew pass at both
+corners on sign-off's own parasitics, on a dev database (c054231's tree,
+the one that missed the schedule at global routing). The hold-share check
+could not run: it counts delay cells as hold cells by name, and the
+balance's ladders now put clock delay cells (clkdlybuf4s18_2) at the taps,
+so the check must leave the clock's own cells out before it can judge a
+database of this tree.
+
 Build C routed
 --------------
 

@@ -48,3 +48,4 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,4_cts,func,,,,,,,"dev tree stage exp9 (the tree of 26e833e) on build B's placement: 2.951 ns and 0.435 ns at placement, 3.134 ns and 0.350 ns on the stage's trial global route; dev preview of global routing without the stage's repair and hold steps 3.124 ns and 0.456 ns at ss, 1.243 and 0.208 ns at ff, every schedule row within tolerance, served hold slack negative"
 012,5_route,func,,,,,,,"build C (26e833e, make signoff from an empty build folder, taken on by hand at cdee054 as a dev run): routed, clock check with the flow's extraction on sign-off's rules 3.244 ns and 0.549 ns at ss, 1.208 and 0.215 ns at ff PASS, capture order PASS, every schedule row within tolerance, served hold short by up to 0.069 ns before the hold ECO"
 012,6_final,func,0.613,0.000,0.030,,,711947,"build B final database (dev): the flow's timing one corner a session, hold +0.138 ns ss and +0.030 ns ff; sign-off FAIL on electrical (a hold-ECO cell at 146 fF and 2.17 ns), rebuilt (release 1.0's views) and record; 24 SRAM read-address pins at 0.45 to 0.80 ns against 0.15 ns"
+012,6_final,func,,,,,,,"build B final database (dev), project checks on sign-off's parasitics: clock_targets PASS 3.284 ns and 0.563 ns at ss, 1.205 and 0.228 ns at ff; capture order PASS; schedule FAIL at ff (coef0, coef1 pins by up to 0.018 ns); hold share ERROR (clock delay cells taken for hold cells); SRAM input transitions FAIL (24 pins)"

@@ -46,7 +46,12 @@ stand in the way of the release, both seen on build B's final database: 24
 SRAM read-address pins at 0.45 to 0.80 ns against the 0.15 ns input limit
 (long-wire repeaters on clkbuf_1 from the repair stage), and one hold-ECO
 delay cell driving 146 fF across a macro, which failed sign-off's electrical
-check. No `make signoff` at the head of main has been run to its end,
+check. On build B's final database (c054231's tree, dev) the clock check
+on sign-off's parasitics passed insertion and skew at both corners for the
+first time (3.284 and 0.563 ns at ss, 1.205 and 0.228 ns at ff) with
+capture order met, and missed the schedule at ff by up to 18 ps; the
+hold-share check could not run there, since it takes the balance's clock
+delay cells for unnamed hold cells. No `make signoff` at the head of main has been run to its end,
 so every figure in the targets table below except where it names run 011
 or 012 is release 1.0's (run records "Run 011: a clock tree planned stage
 by stage" and "Run 012: the planned tree through the tree stage and global
