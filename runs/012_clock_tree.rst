@@ -483,3 +483,20 @@ sign-off's own run):
 So routing in detail took 0.07 ns of insertion and 0.12 ns of skew off
 global routing's estimate on this tree, where run 011's tree gained 0.07 ns
 and 0.10 ns; the schedule still misses, by 8 to 18 ps.
+
+Not done
+--------
+
+- No ``make signoff`` ran to its end at a commit of this run, so release
+  1.1 is not built and no figure here is a sign-off figure of the head of
+  main. Build C's clone, moved to cdee054 by hand, had finished the repair
+  and electrical stages when the run ended; its hold ECO, final database,
+  sign-off and project checks did not run.
+- Before a release run can pass: the 24 SRAM read-address pins (the repair
+  stage's clkbuf_1 repeaters), the hold-ECO cell that drives across a
+  macro, the hold-share check's handling of the clock's delay cells, and
+  the served paths' hold into the macros on the final database of the
+  tree of 26e833e.
+- The trunk's routed layers (design review, R23) are not read yet, and the
+  abstract, timing models and integration notes are still release 1.0's.
+
