@@ -44,7 +44,56 @@ $port_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
 puts $out "input75 sized to buf_12"
 
 # HOLD REPAIR
+# repair_timing puts its delay cells beside the driver, and the new nets have
+# no parasitics when it sizes them. On run 012's build B one delay cell so
+# placed drove 430 um of wire across a macro to its load (146 fF, 2.17 ns at
+# ss, over the 1.5 ns limit). Each new delay cell whose loads lie together
+# far from it is moved beside them, so that the driver keeps the long wire
+# it drove before and the delay cell drives a short one.
+proc final_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![dict exists $::cells_before [$load getName]] && [string match hold* [$load getName]]} {
+      lappend loads {*}[final_loads $load]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc hold_cells_to_loads {spread distance} {
+  set moved 0
+  set farthest 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::cells_before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [final_loads $inst] {
+      set box [$iterm getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$xs eq {}} { error "hold ECO: delay cell [$inst getName] drives no load" }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $spread} continue
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    lassign [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] x y
+    set away [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$away <= $distance} continue
+    $inst setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+    incr moved
+    set farthest [expr {max($farthest, $away)}]
+  }
+  return [format "%d delay cells moved beside their loads, the farthest by %.0f um" $moved $farthest]
+}
+
 repair_hold
+puts $out [hold_cells_to_loads 100.0 50.0]
 legalize_changes
 puts $out "new cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}], nets rerouted [unroute_changes]"
 unroute_nets $trunk

@@ -46,6 +46,48 @@ proc electrical_summary {label} {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
+# SRAM INPUT DRIVERS
+# A buffer that drives an SRAM input from afar (a pin in the channel between a
+# lane's RAMs, whose buffer sits at the nearest row) is sized to the far-pin
+# buffer, so that the pin meets the specification's 0.15 ns. Left as it is,
+# repair_design strings weak repeaters at the row's end, which made the
+# transition worse (up to 0.83 ns on run 012's build B).
+proc box_centre_um {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc size_far_sram_drivers {} {
+  set buffer [[ord::get_db] findMaster $::sram_far_pin_buffer]
+  if {$buffer eq "NULL"} { error "repair: $::sram_far_pin_buffer not found" }
+  set sized 0
+  set farthest 0.0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getName] ne $::sram_master} continue
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {clk0 clk1}} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clk)?buf_[0-9]+$} $master]} continue
+        lassign [box_centre_um [$iterm getBBox]] px py
+        lassign [box_centre_um [$inst getBBox]] dx dy
+        set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+        if {$distance <= $::sram_far_pin_distance} continue
+        set farthest [expr {max($farthest, $distance)}]
+        if {$master eq $::sram_far_pin_buffer} continue
+        $inst swapMaster $buffer
+        incr sized
+      }
+    }
+  }
+  return [format "SRAM input drivers sized to %s: %d (farthest %.0f um from its pin)" \
+    [string map {sky130_fd_sc_hd__ {}} $::sram_far_pin_buffer] $sized $farthest]
+}
+
 # ECO PLACEMENT
 # Every cell with its master and place, and every net with its pins, so that
 # what the repairs changed can be found afterwards.
@@ -163,6 +205,7 @@ switch -- $::env(REPAIR_STEP) {
     set start [clock seconds]
     free_test_ports
     global_route -start_incremental
+    puts $out [size_far_sram_drivers]
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
     legalize_changes

@@ -59,6 +59,14 @@ set asynchronous_ports {core_rst_n}   ;# bounded by set_max_delay, no clock
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set case_analysis_ports {scan_en test_mode}
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
+# A pin that faces the channel between a lane's two RAMs has no row beside
+# it, so its buffer is legalized to the nearest row, about 100 um away. On
+# run 012's routed database a buf_4 there gave 0.167 ns at the pin at ss,
+# over the specification's 0.15 ns, and a buf_12 0.094 ns. The repair stage
+# sizes every buffer that drives an SRAM input from farther than
+# sram_far_pin_distance to this one.
+set sram_far_pin_buffer sky130_fd_sc_hd__buf_12
+set sram_far_pin_distance 50.0      ;# um, pin to driver, centre to centre
 set sram_pin_offset 12.0            ;# halo and two sites
 # Timing-driven global placement repairs and rebuffers the whole netlist at
 # each of its iterations, over 40 minutes at 88,000 cells against under 3

@@ -76,8 +76,9 @@ def measure(args):
     masters = {}
     holds = []
     strays = []
+    clock_delays = []
     for number, row in enumerate(rows, start=2):
-        if len(row) != 5 or row[0] not in ("hold", "delay", "master", "end"):
+        if len(row) != 5 or row[0] not in ("hold", "delay", "clock", "master", "end"):
             fail(f"{table} line {number}: cannot read {row}")
         if row[0] == "end":
             if int(row[3]) != len(masters) or number != len(rows) + 1:
@@ -91,6 +92,8 @@ def measure(args):
             holds.append((row[1], row[2], area))
         elif row[0] == "delay":
             strays.append((row[1], row[2]))
+        elif row[0] == "clock":
+            clock_delays.append((row[1], row[2]))
         else:
             masters[row[1]] = (category(row[1], row[2]), count, area)
     else:
@@ -98,7 +101,7 @@ def measure(args):
     if strays:
         fail(f"{len(strays)} delay cells carry no hold repair name, such as {strays[0][0]} ({strays[0][1]}), so "
              f"the names {HOLD_NAMES} do not find every hold cell")
-    return masters, holds
+    return masters, holds, clock_delays
 
 
 def main():
@@ -127,7 +130,7 @@ def main():
             if not path.is_file():
                 fail(f"{path} not found")
         args.work.mkdir(parents=True, exist_ok=True)
-        masters, holds = measure(args)
+        masters, holds, clock_delays = measure(args)
 
         totals = {}
         for kind, count, area in masters.values():
@@ -168,7 +171,8 @@ def main():
                  "standard cells")
     lines.append("  hold cells: " + ", ".join(f"{count} {master}" for master, count in sorted(hold_masters.items())))
     lines.append(f"  hold cells are the instances named as repair_timing names them ({HOLD_NAMES}); every delay cell "
-                 f"carries such a name, and {other_buffers} other buffers carry other names")
+                 f"carries such a name but {len(clock_delays)} between two clock nets (the clock tree's balance, "
+                 f"counted as clock tree cells), and {other_buffers} other buffers carry other names")
     lines += [f"  standard {label:<24} {count:7d} cells {area:12.1f} um2"
               for label, (count, area) in sorted(functions.items(), key=lambda item: -item[1][1])]
     lines.append(f"hold_buffer_share: {len(holds)} hold cells with {hold_area:.1f} um2 of {standard:.1f} um2, "
@@ -190,7 +194,8 @@ def main():
                 f"Hold repair cells take {share:.2f}% of the standard-cell area, against a limit of {args.max_share}%. "
                 f"A hold cell is an instance named as repair_timing names its hold buffers ({HOLD_NAMES}), so a "
                 f"buffer placed for setup, slew or the clock tree is not counted. Every delay cell in the database "
-                f"carries such a name. The divisor is the area of every standard cell, hold cells, clock tree cells "
+                f"carries such a name, except {len(clock_delays)} whose input and output are both clock nets, which "
+                f"balance the clock tree and count with its cells. The divisor is the area of every standard cell, hold cells, clock tree cells "
                 f"and antenna diodes included. Fill, decap and tap cells and the macros are left out.", "",
                 ".. list-table::", "   :header-rows: 1", "",
                 "   * - Cells", "     - Count", "     - Area (um2)", "     - Share"]

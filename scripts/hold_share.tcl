@@ -16,8 +16,15 @@ foreach inst [$block getInsts] {
   if {[regexp $hold_names [$inst getName]]} {
     puts $out "hold,[$inst getName],[$master getName],1,[format %.4f [area $master]]"
   } elseif {[regexp $delay_cells [$master getName]]} {
-    # A delay cell without a hold name would escape the count
-    puts $out "delay,[$inst getName],[$master getName],1,[format %.4f [area $master]]"
+    # A delay cell between two clock nets balances the clock tree. Any other
+    # delay cell without a hold name would escape the count.
+    set kind delay
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input ne "NULL" && $output ne "NULL" && [$input getSigType] eq "CLOCK" && [$output getSigType] eq "CLOCK"} {
+      set kind clock
+    }
+    puts $out "$kind,[$inst getName],[$master getName],1,[format %.4f [area $master]]"
   }
 }
 
