@@ -364,7 +364,15 @@ up to about 20 um of wire (16 um is the median in run 009), 11 fF in all at
 (20% to 80%) into 11 fF with an input edge of up to 0.22 ns, and 0.106 ns with
 one at the design's 1.5 ns limit. That is 0.101 and 0.141 ns at the macro's
 pin, so a buf_4 beside its pin meets 0.15 ns whatever its input. A buffer
-100 um away (30 fF) does not.
+100 um away (30 fF) does not. The pins that face the channel between a lane's
+two RAMs (addr1[0] to addr1[3] and csb1 of port 1) have no row beside them,
+so their buf_4 is legalized to the nearest row, 92 to 113 um from the pin.
+On run 012's build C a buf_4 there gave up to 0.167 ns at ss on the routed
+database, and the repair stage, holding the pins to 0.15 ns, strung clkbuf_1
+repeaters at the row's end that made it worse (0.45 to 0.83 ns on build B).
+The repair stage therefore sizes every buffer that drives an SRAM input from
+more than 50 um to a buf_12 before it repairs: on build C's routed database
+that sized 24 drivers, and every SRAM input then read at most 0.136 ns at ss.
 
 The limit also bounds how far the macro's tables are extrapolated. Its setup,
 hold and clock-to-output tables stop at 0.04 ns of transition at both the
