@@ -152,6 +152,45 @@ proc new_nets {} {
   return $nets
 }
 
+# DRIVER BUFFERS
+# repair_design sizes drivers on extracted wires but buffers along the
+# net's Steiner tree, so a net whose routed wire detours far past its pins
+# stays over its limit: on run 013's dev preview an xnor2_4 drove a
+# 270 um net routed over 1 mm around congestion (0.21 pF, 2.28 ns), and
+# repair_design left it as it was in both stages. Each net still over a
+# limit after the repair on extracted wires gets a strong buffer beside its
+# driver, which then drives the long wire, and the repair on estimated
+# wires that follows treats the new net like any other.
+set driver_buffer sky130_fd_sc_hd__buf_8
+proc buffer_unrepaired_drivers {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split [exec cat $report] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL"} { error "driver buffers: no net at $pin" }
+    dict set nets [$net getName] [list $net $sta_net]
+  }
+  set lines {}
+  dict for {name pair} $nets {
+    lassign $pair net sta_net
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} continue
+    set inst [[lindex $drivers 0] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set buffer driver_buffer[incr ::driver_buffer_count]
+    insert_buffer -buffer_cell $::driver_buffer -net $sta_net -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    lappend lines "$buffer ([string map {sky130_fd_sc_hd__ {}} $::driver_buffer]) after [$inst getName] on $name"
+  }
+  return $lines
+}
+
 # repair_design on the given nets alone: every other net is held by
 # dont_touch while it runs.
 proc repair_nets {nets options} {
@@ -253,6 +292,7 @@ switch -- $::env(ELECTRICAL_STEP) {
     # clkbuf_1 on a new net of 1.36 mm, and a 2 mm broadcast net at 1.9 ns
     # behind a buf_6).
     repair_nets $targets {-slew_margin 20 -cap_margin 20}
+    foreach line [buffer_unrepaired_drivers $reports/${stage}_unrepaired_electrical.txt] { puts $out $line }
     estimate_parasitics -placement
     repair_nets [concat $targets [new_nets]] [list -slew_margin 30 -cap_margin 30 -max_wire_length $repeater_length]
     foreach line [report_target_nets $targets] { puts $out $line }
