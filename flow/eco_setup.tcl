@@ -55,6 +55,42 @@ proc scan_in_repeaters {} {
   return $removed
 }
 
+# SRAM OUTPUT LOADS
+# Sign-off holds each SRAM output to the view's max_capacitance (27.56 fF on
+# dout0 and dout1) over the whole net on its own extraction, and OpenSTA's
+# count here passes a net a little over it: on run 013's dev preview
+# dout0[8] of lane 1's history RAM read 28.06 fF in sign-off (capture
+# register upsized and legalized 63 um from the pin, and a diode), while the
+# electrical and setup stages' counts did not list it. An SRAM output whose
+# whole net on this extraction is above the limit less a margin gets a
+# buf_2 beside its pin, which then drives the capture register.
+set sram_output_buffer sky130_fd_sc_hd__buf_2
+set sram_output_max_cap 0.02756          ;# pF, the view's limit on dout0 and dout1
+set sram_output_margin 0.05
+proc buffer_loaded_sram_outputs {} {
+  set lines {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getName] ne $::sram_master} continue
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+      set sta_net [sta::find_net [$net getName]]
+      if {$sta_net eq "NULL"} { error "SRAM outputs: net [$net getName] not found" }
+      set load [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e12}]   ;# F to pF
+      if {$load <= (1.0 - $::sram_output_margin) * $::sram_output_max_cap} continue
+      set box [$iterm getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set buffer sram_output_buffer[incr ::sram_output_buffer_count]
+      insert_buffer -buffer_cell $::sram_output_buffer -net $sta_net -location $location \
+        -buffer_name $buffer -net_name ${buffer}_net
+      lappend lines [format "%s (%s) at %s/%s, %.2f fF before" $buffer \
+        [string map {sky130_fd_sc_hd__ {}} $::sram_output_buffer] [$macro getName] [[$iterm getMTerm] getName] [expr {$load * 1e3}]]
+    }
+  }
+  return $lines
+}
+
 switch -- $::env(SETUP_STEP) {
   repair {
     # DESIGN
@@ -82,6 +118,8 @@ switch -- $::env(SETUP_STEP) {
     # run 012 the names of run 009 no longer existed and stopped the stage.
     set removed [scan_in_repeaters]
     puts $out "repeaters removed from scan_in paths: [llength $removed] [join $removed]"
+
+    foreach line [buffer_loaded_sram_outputs] { puts $out $line }
 
     # REPAIR
     # The nets over a limit on their extracted wires, then setup.
