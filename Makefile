@@ -49,7 +49,7 @@ SETUP_INPUTS := $(BUILD)/5_3_electrical.odb flow/eco_setup.tcl flow/eco_electric
   $(STAGE_SCRIPTS)
 ECO_INPUTS := $(BUILD)/5_4_setup.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/clocks.tcl \
   $(STAGE_SCRIPTS)
-FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
+FINAL_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl flow/corridors.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
   flow/skew_schedule.csv flow/macros.tcl scripts/check_floorplan.tcl
@@ -331,7 +331,7 @@ check-views: views
 	$(PYTHON) scripts/check_views.py --build $(BUILD) --work build/checks/views
 
 $(KEYS)/views: FORCE | $(BUILD)/6_final.odb $(SRAM_LIB)
-	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/views.tcl scripts/handoff_sdc.tcl \
+	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/views.tcl flow/corridors.tcl scripts/handoff_sdc.tcl \
 	  $(STAGE_SCRIPTS),)
 
 # The GDS is the flow's own, with every layout merged.

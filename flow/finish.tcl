@@ -4,11 +4,51 @@ source $flow_dir/physical.tcl
 source $flow_dir/power.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/corridors.tcl
 set_thread_count $route_thread_count
 set reports $build_dir/reports
 
 # DESIGN
 load_stage 5_2_eco
+
+# FEED CORRIDORS
+# (flow/corridors.tcl) A net routed on met5 within one spacing of a supply
+# feed corridor would meet the chip's feed wire. Run 013's routing put one
+# there (net1005, a met5 wire 0.58 um below a corridor at the west edge),
+# which the abstract's writer refused. Such nets lose their wires and are
+# routed again with met5 obstructions over the corridors, which are removed
+# afterwards. A net still too close, or an antenna miss, stops the stage.
+set block [ord::get_db_block]
+set corridors [feed_corridors $block]
+set routed_def $build_dir/6_final_routed.def
+write_def $routed_def
+set crossings [corridor_crossings $routed_def $corridors]
+file delete $routed_def
+set out [open $reports/6_final_corridors.txt w]
+set nets [lsort -unique [lmap crossing $crossings { lindex $crossing 0 }]]
+puts $out "nets near a feed corridor: [llength $nets] [join $nets]"
+if {[llength $nets]} {
+  set obstructions [corridor_obstructions $block $corridors]
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "feed corridors: net $name not found" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_final_corridors_drc.rpt -verbose 1
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  write_def $routed_def
+  set crossings [corridor_crossings $routed_def $corridors]
+  file delete $routed_def
+  if {[llength $crossings]} { error "feed corridors: still [llength $crossings] shapes near a corridor, first: [lindex $crossings 0]" }
+  set antennas [check_antennas -report_file $reports/6_final_corridors_antennas.txt]
+  puts $out "rerouted with [llength $obstructions] met5 obstructions, then removed; antenna nets $antennas"
+  if {$antennas} { error "feed corridors: $antennas antenna nets after the reroute" }
+}
+close $out
+exec cat $reports/6_final_corridors.txt >@ stdout
 
 # FILL
 # Plain fill cells only: decap placed after routing can break spacing to the

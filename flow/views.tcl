@@ -3,6 +3,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/physical.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/corridors.tcl
 
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -112,33 +113,10 @@ if {$view eq "lef"} {
   lassign $box die_left die_bottom die_right die_top
 
   # SUPPLY FEED CORRIDORS
-  # met5 is the top layer and its straps, the supply pins, end 10.12 um inside
-  # the edges where the chip feeds them, so a blockage over the whole L would
-  # leave the chip no way in. On met5 the blockage leaves a corridor from the
-  # west edge and from the south arm's east edge to each strap end there: the
-  # strap's width and one met5 spacing each side, reaching one spacing onto
-  # the strap.
-  set spacing 1.6
-  set reach 12.0
-  set corridors {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach pin_box [$bpin getBoxes] {
-        if {[[$pin_box getTechLayer] getName] ne "met5"} continue
-        lassign [lmap value [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {
-          ord::dbu_to_microns $value
-        }] left bottom right top
-        if {$left - $die_left <= $reach} {
-          lappend corridors [list $die_left [expr {$bottom - $spacing}] [expr {$left + $spacing}] [expr {$top + $spacing}]]
-        }
-        if {$die_right - $right <= $reach} {
-          lappend corridors [list [expr {$right - $spacing}] [expr {$bottom - $spacing}] $die_right [expr {$top + $spacing}]]
-        }
-      }
-    }
-  }
-  if {![llength $corridors]} { error "no met5 supply pin ends within $reach um of the west or east edge" }
+  # (flow/corridors.tcl) The blockage on met5 leaves a corridor to each
+  # supply strap end at the fed edges, and no routed net may come within one
+  # spacing of one.
+  set corridors [feed_corridors $block]
   set west_depth 0.0
   set east_depth 0.0
   foreach corridor $corridors {
@@ -146,52 +124,9 @@ if {$view eq "lef"} {
     if {$left == $die_left} { set west_depth [expr {max($west_depth, $right - $die_left)}] }
     if {$right == $die_right} { set east_depth [expr {max($east_depth, $die_right - $left)}] }
   }
-
-  # Another net's met5 wire or via near a corridor would meet the chip's feed
-  # wire, so the routed nets are read from the DEF and none may come within
-  # one spacing of a corridor. Wires take the layer's width, doubled on nets
-  # with a non-default rule.
-  set half_width 0.8
-  set def [open $build_dir/6_final.def r]
-  set section ""
-  set crossings {}
-  set wide 0
-  while {[gets $def line] >= 0} {
-    switch -regexp -- $line {
-      {^NETS } { set section nets; continue }
-      {^END NETS} { break }
-    }
-    if {$section ne "nets"} continue
-    if {[regexp {^\s*- (\S+)} $line -> net]} { set wide 0 }
-    if {[string match "*NONDEFAULTRULE*" $line]} { set wide 1 }
-    set on_met5 [string match "* met5 *" $line]
-    if {!$on_met5 && ![regexp {\) M4M5} $line]} continue
-    set points {}
-    set previous {0 0}
-    foreach {whole x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)} $line] {
-      lassign $previous last_x last_y
-      set previous [list [expr {$x eq "*" ? $last_x : $x / 1000.0}] [expr {$y eq "*" ? $last_y : $y / 1000.0}]]
-      lappend points $previous
-    }
-    if {!$on_met5} { set points [lrange $points end end] }
-    set half [expr {$wide ? 2 * $half_width : $half_width}]
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set shape [list [expr {[tcl::mathfunc::min {*}$xs] - $half}] [expr {[tcl::mathfunc::min {*}$ys] - $half}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $half}] [expr {[tcl::mathfunc::max {*}$ys] + $half}]]
-    lassign $shape shape_left shape_bottom shape_right shape_top
-    foreach corridor $corridors {
-      lassign $corridor left bottom right top
-      if {$shape_left < $right + $spacing && $shape_right > $left - $spacing &&
-          $shape_bottom < $top + $spacing && $shape_top > $bottom - $spacing} {
-        lappend crossings "$net $shape near corridor $corridor"
-      }
-    }
-  }
-  close $def
-  if {$section ne "nets"} { error "6_final.def has no NETS section" }
+  set crossings [corridor_crossings $build_dir/6_final.def $corridors]
   if {[llength $crossings]} {
-    error "[llength $crossings] met5 shapes of routed nets come within $spacing um of a feed corridor, first: [lindex $crossings 0]"
+    error "[llength $crossings] met5 shapes of routed nets come within $corridor_spacing um of a feed corridor, first: [lindex $crossings 0]"
   }
 
   # The L's outline split into horizontal slabs, each cut into a body and
