@@ -42,13 +42,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 
 # TRANSITION
 # The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets.
-# The flow reads its Liberty without it, and this limit, the cells' own, binds
-# them instead.
+# The flow reads its Liberty with the specification's 0.15 ns in its place,
+# and sign-off holds them to this limit, the cells' own. OpenSTA's
+# set_max_transition takes no pins (STA-0100), so the SRAM transition check
+# holds every SRAM input to 0.15 ns on the final database.
 set_max_transition 1.5 [current_design]
 
 # DECISIONS
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -max 6.0 [get_ports dec_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -min 0.0 [get_ports dec_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -max 6.0 [get_ports dec_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -min 0.0 [get_ports dec_*]
 
 # AXI
 # The master runs on the forwarded clock, so the budgets count from
@@ -59,18 +61,18 @@ set_output_delay -clock axi_clk_out -max 13.3 [get_ports {s_axi_awready s_axi_wr
 set_output_delay -clock axi_clk_out -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 
 # AFE
-set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -max 50.0 [get_ports {afe_rst_n afe_valid afe_pair* afe_i* afe_q*}]
-set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -min 0.0 [get_ports {afe_rst_n afe_valid afe_pair* afe_i* afe_q*}]
+set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -max 50.0 [get_ports {afe_rst_n afe_valid afe_pair* afe_i* afe_q*}]
+set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -min 0.0 [get_ports {afe_rst_n afe_valid afe_pair* afe_i* afe_q*}]
 
 # SCAN
-set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.row_coef_addr[5][4]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -max 10.0 [get_ports {scan_in[8]}]
-set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -max 10.0 [get_ports {scan_out[8]}]
-set_output_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[12][18]_reg/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[3].mac.filter_multiply.k3_low[6]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -max 10.0 [get_ports {scan_in[8]}]
+set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -max 10.0 [get_ports {scan_out[8]}]
+set_output_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[7][16]_reg/CLK}] -min 0.0 [get_ports {scan_out[8]}]
 
 # CORE RESET
 # core_rst_n is asynchronous. It clears the core reset synchronizer and
