@@ -1,15 +1,15 @@
 name,figure,value
 rxeq,bench_cycles_per_symbol,72
-rxeq,cell_area_um2,731685
+rxeq,cell_area_um2,712466
 rxeq,core_area_um2,6.56497e+06
 rxeq,die_area_um2,6.67302e+06
 rxeq,excepted_endpoints,168
 rxeq,exceptions,16
-rxeq,hold_slack_ns,0.037804
+rxeq,hold_slack_ns,0.051632
 rxeq,max_delays_ns,99.999
 rxeq,period_ns,13.333
-rxeq,power_mw,148.095
-rxeq,setup_slack_ns,0.078751
+rxeq,power_mw,140.191
+rxeq,setup_slack_ns,0.605609
 rxeq,synth_cells,88912
 rxeq,timed_endpoints,35703
-rxeq,wire_length_um,3.91125e+06
+rxeq,wire_length_um,3.81872e+06
