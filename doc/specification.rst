@@ -373,6 +373,8 @@ repeaters at the row's end that made it worse (0.45 to 0.83 ns on build B).
 The repair stage therefore sizes every buffer that drives an SRAM input from
 more than 50 um to a buf_12 before it repairs: on build C's routed database
 that sized 24 drivers, and every SRAM input then read at most 0.136 ns at ss.
+On run 013's final database (release 1.1) the SRAM transition check passes
+at every corner, at up to 0.126 ns at ss.
 
 The limit also bounds how far the macro's tables are extrapolated. Its setup,
 hold and clock-to-output tables stop at 0.04 ns of transition at both the
