@@ -49,3 +49,7 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,5_route,func,,,,,,,"build C (26e833e, make signoff from an empty build folder, taken on by hand at cdee054 as a dev run): routed, clock check with the flow's extraction on sign-off's rules 3.244 ns and 0.549 ns at ss, 1.208 and 0.215 ns at ff PASS, capture order PASS, every schedule row within tolerance, served hold short by up to 0.069 ns before the hold ECO"
 012,6_final,func,0.613,0.000,0.030,,,711947,"build B final database (dev): the flow's timing one corner a session, hold +0.138 ns ss and +0.030 ns ff; sign-off FAIL on electrical (a hold-ECO cell at 146 fF and 2.17 ns), rebuilt (release 1.0's views) and record; 24 SRAM read-address pins at 0.45 to 0.80 ns against 0.15 ns"
 012,6_final,func,,,,,,,"build B final database (dev), project checks on sign-off's parasitics: clock_targets PASS 3.284 ns and 0.563 ns at ss, 1.205 and 0.228 ns at ff; capture order PASS; schedule FAIL at ff (coef0, coef1 pins by up to 0.018 ns); hold share ERROR (clock delay cells taken for hold cells); SRAM input transitions FAIL (24 pins)"
+013,4_cts,func,,,,,,,"release run (make signoff from an empty build folder, started at 71be6f2): tree stage 2.951 ns and 0.435 ns at ss on placement estimates, no net over its level's load; trial global route 3.134 ns and 0.350 ns"
+013,5_1_grt,func,,,,,,,"clock check on global routing's estimate, the tree alone: 3.119 ns and 0.459 ns at ss, 1.237 and 0.206 ns at ff PASS, capture order and schedule arrivals met"
+013,5_route,func,,,,,0,,"detailed routing, 3 antenna rounds; the routed database equals run 012's build C (md5 06856f0e437e1395b5f929586ca0bc9c)"
+013,6_final,func,0.606,0.000,0.052,,0,712470,"make signoff at bb450ea: SIGNOFF PASS (30 checks), 140.19 mW; clock check on sign-off's parasitics 3.288 ns and 0.577 ns at ss, 1.227 and 0.229 ns at ff PASS"
