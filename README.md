@@ -208,7 +208,10 @@ that clone rebuilt nothing and gave SIGNOFF PASS with 30 checks and every
 project check passing (floorplan and scan checks, scan shift through all 9 chains and 8,573 flops, four-state, clock targets with capture order and the skew schedule, hold-buffer share, SRAM input transitions, and the views against the layout; 58.7 min). Each stage ran once, on the scripts
 of the commit named for it, and each pull changed only the scripts of
 stages that had not yet run; the placement, tree and routed databases are
-bit for bit those of run 012's build C at 26e833e. `signoff run
+bit for bit those of run 012's build C at 26e833e. No `make signoff` has
+run uninterrupted at one commit from an empty build folder to the end for
+release 1.1 (about 4.3 hours); that a fresh build at d4912c0 repeats this one
+rests on the stage keys and on that match, not on a second build. `signoff run
 signoff/rxeq.toml --release` passed its release bars at d4912c0
 (SIGNOFF PASS, 31 checks passed, record included; lock, frozen and levels
 not applicable; 34.3 min, run 013), which differs from bb450ea only in the emptied pending
