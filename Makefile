@@ -66,8 +66,8 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flo
   flow/skew_schedule.csv flow/macros.tcl scripts/check_floorplan.tcl
 
 .PHONY: all ci ci-function ci-flow ci-function-eco repair signoff views views-update check-views clock-checks hold-share sram-transitions scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
-  electrical setup eco final final_timing gds early clean eco-sources FORCE
-all: synth floorplan global_place place timing check images cts global_route route repair electrical setup eco final final_timing gds
+  electrical setup hold_eco final final_timing gds early clean eco-sources FORCE
+all: synth floorplan global_place place timing check images cts global_route route repair electrical setup hold_eco final final_timing gds
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL of both levels, and the flow to
@@ -117,7 +117,7 @@ route: $(BUILD)/5_route.odb
 repair: $(BUILD)/5_2_repair.odb
 electrical: $(BUILD)/5_3_electrical.odb
 setup: $(BUILD)/5_4_setup.odb
-eco: $(BUILD)/5_2_eco.odb
+hold_eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 FINAL_CORNER_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/6_final_$(mode)_$(corner).txt))
