@@ -55,3 +55,5 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,6_final,func,0.606,0.000,0.052,,0,712470,"make signoff at bb450ea: SIGNOFF PASS (30 checks), 140.19 mW; clock check on sign-off's parasitics 3.288 ns and 0.577 ns at ss, 1.227 and 0.229 ns at ff PASS"
 014,eco_1_netlist,,,,,,,,"ECO netlist on run 013's final database: 3 registers and 41 decode cells added, 4 tie cells removed; sign-off's equivalence 6 of 6 before layout"
 014,6_final,func,0.606,0.000,0.052,,0,712731,"ECO level (dev, in a clone at 182c035): 29 of 30 checks passed, goal nets_rerouted 100 against 99 failed and the bound was then derived as 100; clock check 3.288/0.577 ns ss, 1.227/0.229 ns ff PASS; every ECO project check passed"
+015,6_final,func,0.606,0.000,0.052,,0,712466,"release 1.2 run: make signoff SIGNOFF_FLAGS=--record at 88083f9 from an empty build folder, base: SIGNOFF PASS (31 checks), every project check passing; final database equals run 013's (md5 53e8115bc401db97b45e55c2c3e16ab5)"
+015,eco 6_final,func,0.606,0.000,0.052,,0,712731,"release 1.2 run, ECO level: SIGNOFF PASS (31 checks, lock and frozen included), every ECO project check passing; final database equals run 014's (md5 cdf0eb233f81f4bf5036ec4794622163)"
