@@ -38,7 +38,10 @@ RVALID, through the port buffers that release 1.1 held at OKAY, so they
 keep within the 13.3 ns output budget of the other AXI outputs (figures
 below). Release 1.2's views are kept in ``views/eco/`` and built into
 ``build/rxeq_eco/views`` by ``make LEVEL=eco views``. The figures in the
-other sections are release 1.1's unless a row names run 014.
+other sections are release 1.1's unless a row names run 014 or 015. Run
+015 rebuilt both levels from an empty build folder into the same databases,
+and its sign-off held the rebuilt views equal to the committed ones. The
+axi_clk_out and model figures were measured in run 014 and not again.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ other sections are release 1.1's unless a row names run 014.
    * - core_clk, latest unscheduled register and skew
      - 3.288 and 0.577 ns
      - 1.227 and 0.229 ns
-     - run 014, clock check on sign-off's parasitics (7,729 registers,
+     - run 015, clock check on sign-off's parasitics (7,729 registers,
        mean 3.064 and 1.114 ns, as in release 1.1)
    * - axi_clk_out at its pin after core_clk at its pin, late and early
      - 3.069 and 2.777 ns
@@ -656,11 +659,12 @@ checks), and nothing stands on the sign-off pending list. Every project
 check passes there, the core_clk insertion and skew included (section
 Clocks).
 
-Release 1.2 is not released yet: its ECO level signs off in run 014 on a
-copy of release 1.1's build, but the release run of both levels from an
-empty build folder is still to come. Its views in ``views/eco/`` come from
-run 014's ECO database. At that level s_axi_bresp[1] is the block's
-tightest output hold, +0.241 ns at ff (run 014, sign-off).
+Release 1.2 is signed off (run 015, make signoff at 88083f9 from an empty
+build folder: SIGNOFF PASS on both levels, every project check passing).
+Its views in ``views/eco/`` come from the ECO level's final database, which
+run 015 rebuilt equal to run 014's, and sign-off held them equal to the
+rebuilt ones there. At that level s_axi_bresp[1] is the block's tightest
+output hold, +0.241 ns at ff (run 015, sign-off).
 
 The tightest setup path at ss (+0.606 ns) runs from scan_in[2] to
 lane[3].mac.update_multiply.k1[10]_reg, against scan_in's functional-mode

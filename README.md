@@ -11,89 +11,104 @@ sky130hd, with an AXI4-Lite slave for control and coefficient read-back.
 
 <img src="doc/rxeq_layout.png" width="320" alt="Routed rxeq, run 013">
 
-**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` on run
-013's final database, built from an empty build folder, gave **SIGNOFF
-PASS** (30 checks passed; lock, frozen, levels and record not applicable)
-at commit bb450ea, and every project check passed, the core_clk insertion
-and skew included: 3.288 ns and 0.577 ns at ss, 1.227 ns and 0.229 ns at ff,
-against 3.5 ns and 0.7 ns (section Release says how the run went and which
-commit is the release). The tree is the flow's own, planned stage by stage
-(specification, section "Clock tree and skew schedule"), and replaces the
-stock builder's tree of release 1.0, which missed at ss (4.189 ns and
-1.219 ns). Nothing stands in `signoff/pending`.
-
-**Release 1.2 is not released yet.** It changes the AXI responses to SLVERR
-and DECERR where release 1.1 answered OKAY, as a functional ECO on release
+**Release 1.2 is signed off.** It changes the AXI responses to SLVERR and
+DECERR where release 1.1 answered OKAY, as a functional ECO on release
 1.1's routed database (`eco/`, `make LEVEL=eco`, `signoff/rxeq_eco.toml`).
-Its level was built and signed off in run 014 (SIGNOFF PASS on
-`signoff/rxeq_eco.toml`, 31 checks, and every ECO project check passing),
-but the
-release run, one `make signoff` of both levels from an empty build folder at
-one commit, has not been made (section Release).
+One `make signoff SIGNOFF_FLAGS=--record` at commit 88083f9, from a clean
+clone with an empty build folder and without a stop (run 015), rebuilt the
+base, whose final database equals release 1.1's bit for bit, and the ECO
+level, and gave **SIGNOFF PASS** on both configurations (31 checks each)
+with every project check passing at both levels. `signoff run --release`
+passed on both at that commit (section Release). Nothing stands in
+`signoff/pending`.
+
+Release 1.1, the base, is kept and is what make builds without
+`LEVEL=eco`. Its tree is the flow's own, planned stage by stage
+(specification, section "Clock tree and skew schedule"): 3.288 ns and
+0.577 ns of core_clk insertion and skew at ss, 1.227 ns and 0.229 ns at ff,
+against 3.5 ns and 0.7 ns. It replaces the stock builder's tree of release
+1.0, which missed at ss (4.189 ns and 1.219 ns).
 
 ## Targets and results
 
-Figures are from run 013's final database, judged by `make signoff` at
-commit bb450ea (run record "Run 013: release 1.1 from an empty build
-folder"), unless the Run column says otherwise.
+Figures are from the base's final database in run 015, which equals run
+013's (release 1.1) bit for bit, judged by `make signoff` at commit 88083f9
+(run record "Run 015: release 1.2 from an empty build folder"), unless the
+Run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (core cycles per symbol, four pairs) | at most 72 | 72; mean symbol interval 75.0 at 1.0 Mbaud | bench test=workload, run 009 |
-| Bit-exact decisions and coefficients against the model | all cases | 15 of 15 bench items pass on the RTL; the bench passes on the synthesized and final netlists (22 of 22) | run 013, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100%; the survivor (a GAMMA register bit) is invisible at 4 lanes | run 009 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches (CI runs it) | run 009 |
-| Instances at first synthesis | nearest 40,000 with LANES 4 or 5 | 83,827 at 4 lanes, 97,986 at 5; LANES = 4 (88,912 cells now that each lane keeps its registers) | run 001, run 013 |
-| Starting utilization over the L | 45% | 45.03% at floorplan (45.41% after placement), outline fixed at RTL freeze (6,673,025 um2, goal at most 6,700,000) | run 013, floorplan check |
+| Bit-exact decisions and coefficients against the model | all cases | 15 of 15 bench items pass on the RTL; the bench passes on the synthesized and final netlists (22 of 22) | run 015, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100%; the survivor (a GAMMA register bit) is invisible at 4 lanes | run 015, sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches (CI runs it) | run 015, sign-off |
+| Instances at first synthesis | nearest 40,000 with LANES 4 or 5 | 83,827 at 4 lanes, 97,986 at 5; LANES = 4 (88,912 cells now that each lane keeps its registers) | run 001, run 015 |
+| Starting utilization over the L | 45% | 45.03% at floorplan (45.41% after placement), outline fixed at RTL freeze (6,673,025 um2, goal at most 6,700,000) | run 015, floorplan check |
 | 256-QAM convergence with dithered rounding | MSE at or below -38 dB | -40.2 to -43.2 dB on all pairs | run record "Model convergence run" |
-| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.606 ns func at ss (scan_in[2] to lane[3].mac.update_multiply.k1[10]_reg; +1.784 tt, +2.194 ff); +8.946 ns shift at 40 ns | run 013, sign-off |
-| Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.210 ns ss, +0.052 ns ff; outputs +0.268 ns at ff; shift +0.052 ns ff | run 013, sign-off |
-| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | 3.288 ns at ss (mean 3.064 ns), 1.227 ns at ff (mean 1.114 ns), over 7,726 registers; release 1.0: 4.189 ns at ss | run 013, clock check |
-| Skew among unscheduled flops | 0.7 ns | 0.577 ns at ss, 0.229 ns at ff; release 1.0: 1.219 ns at ss | run 013, clock check |
-| Scheduled offsets | within 2.0 ns | worst +0.618 ns at ss (coef2), +0.275 ns at ff (history2) | run 013, clock check |
-| Skew schedule table | each offset pin, intended and achieved at both corners, path served and slack | every row within its tolerance (0.350 ns at ss, 0.127 ns at ff); every served path keeps positive slack at both corners | run 013, clock check |
-| Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.097 ns at ff, +0.392 ns at ss | run 013, clock check |
-| Clock tree stage limits | latest unscheduled flop 3.0 ns, skew 0.5 ns at ss at placement; loads per level | 2.951 ns and 0.435 ns, no net over its level's load | run 013, tree stage |
-| Clock-pin slew at typical (sign-off) | 150 ps | 102.6 ps, 0 of 8,573 pins over (release 1.0: 134.2 ps) | run 013, sign-off |
-| Hold-buffer area | under 8% of standard-cell area | 0.11% (80 cells, 800.8 um2 of 712,465.8 um2); the balance's 6 clock delay cells count with the tree | run 013, hold-share check |
-| SRAM input transitions | 0.15 ns at ss, tt and ff (every input but the clocks) | 0 of 1,212 pin figures over; worst 0.126 ns at ss (lane[1] history RAM addr1[2], its buf_12 106 um away), 0.077 ns at tt, 0.056 ns at ff | run 013, SRAM transition check |
-| Routing | no overflow, no DRC | 0 router violations; KLayout DRC 0 violations (density not checked); LVS clean with the SRAMs as black boxes | run 013, sign-off |
-| Antennas | none | 0 nets | run 013, sign-off |
-| Slew and capacitance (Liberty, SDC 1.5 ns) | none over | 0 pins over either at ss, tt and ff; port buffers pass | run 013, sign-off |
-| Register match against the RTL | match | passes (7 of 7 items): ports, 53 outputs, every register's clock and reset and 456 macro inputs proved equal; 7,194 of 8,267 registers' next states proved, the rest on 64 random runs of 20,000 cycles (section Closed and open) | run 013, sign-off |
-| Static IR drop | 3% per rail | 0.45% (8.1 mV) on the worse rail, fed at 96 strap ends a rail | run 013, sign-off |
-| Power at the workload | (reported) | 140.2 mW, of which 28.2 mW in the clock (release 1.0: 148.1 mW, 35.6 mW) | run 013, sign-off |
-| Cell area | (reported) | 712,470 um2 (release 1.0: 731,685 um2) | run 013, sign-off |
+| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.606 ns func at ss (scan_in[2] to lane[3].mac.update_multiply.k1[10]_reg; +1.784 tt, +2.194 ff); +8.946 ns shift at 40 ns | run 015, sign-off |
+| Hold at ff_n40C_1v95 and ss | slack >= 0 | +0.210 ns ss, +0.052 ns ff; outputs +0.268 ns at ff; shift +0.052 ns ff | run 015, sign-off |
+| core_clk insertion at unscheduled flops | 3.5 ns at ss and ff | 3.288 ns at ss (mean 3.064 ns), 1.227 ns at ff (mean 1.114 ns), over 7,726 registers; release 1.0: 4.189 ns at ss | run 015, clock check |
+| Skew among unscheduled flops | 0.7 ns | 0.577 ns at ss, 0.229 ns at ff; release 1.0: 1.219 ns at ss | run 015, clock check |
+| Scheduled offsets | within 2.0 ns | worst +0.618 ns at ss (coef2), +0.275 ns at ff (history2) | run 015, clock check |
+| Skew schedule table | each offset pin, intended and achieved at both corners, path served and slack | every row within its tolerance (0.350 ns at ss, 0.127 ns at ff); every served path keeps positive slack at both corners | run 015, clock check |
+| Capture order (R5) | capture flop + hold + 50 ps before its macro, both corners | met at both corners; tightest margin +0.097 ns at ff, +0.392 ns at ss | run 015, clock check |
+| Clock tree stage limits | latest unscheduled flop 3.0 ns, skew 0.5 ns at ss at placement; loads per level | 2.951 ns and 0.435 ns, no net over its level's load | run 015, tree stage |
+| Clock-pin slew at typical (sign-off) | 150 ps | 102.6 ps, 0 of 8,573 pins over (release 1.0: 134.2 ps) | run 015, sign-off |
+| Hold-buffer area | under 8% of standard-cell area | 0.11% (80 cells, 800.8 um2 of 712,465.8 um2); the balance's 6 clock delay cells count with the tree | run 015, hold-share check |
+| SRAM input transitions | 0.15 ns at ss, tt and ff (every input but the clocks) | 0 of 1,212 pin figures over; worst 0.126 ns at ss (lane[1] history RAM addr1[2], its buf_12 106 um away), 0.077 ns at tt, 0.056 ns at ff | run 015, SRAM transition check |
+| Routing | no overflow, no DRC | 0 router violations; KLayout DRC 0 violations (density not in sign-off; the kit's density deck, run by hand on run 015's GDS, found none); LVS clean with the SRAMs as black boxes | run 015, sign-off |
+| Antennas | none | 0 nets | run 015, sign-off |
+| Slew and capacitance (Liberty, SDC 1.5 ns) | none over | 0 pins over either at ss, tt and ff; port buffers pass | run 015, sign-off |
+| Register match against the RTL | match | passes (7 of 7 items): ports, 53 outputs, every register's clock and reset and 456 macro inputs proved equal; 7,194 of 8,267 registers' next states proved, the rest on 64 random runs of 20,000 cycles (section Closed and open) | run 015, sign-off |
+| Static IR drop | 3% per rail | 0.45% (8.1 mV) on the worse rail, fed at 96 strap ends a rail | run 015, sign-off |
+| Power at the workload | (reported) | 140.2 mW, of which 28.2 mW in the clock (release 1.0: 148.1 mW, 35.6 mW) | run 015, sign-off |
+| Cell area | (reported) | 712,466 um2 (release 1.0: 731,685 um2) | run 015, sign-off |
 
 ### Release 1.2, the ECO level
 
-Figures are from run 014's ECO level on run 013's final database, judged by
-`signoff run signoff/rxeq_eco.toml` at commit 4a4c21d (SIGNOFF PASS, 31
-checks; lock not applicable in that clone) and the project's
-checks with `LEVEL=eco` (run record "Run 014: the AXI response ECO on
-release 1.1"). Every target of the table above is judged there again.
+Figures are from run 015's ECO level on the base's final database, judged
+by the same `make signoff` at commit 88083f9 (`signoff run
+signoff/rxeq_eco.toml`: SIGNOFF PASS, 31 checks, lock included) and the
+project's checks with `LEVEL=eco` (run record "Run 015: release 1.2 from
+an empty build folder"). The ECO level's databases equal run 014's, where
+it was first built (run record "Run 014: the AXI response ECO on release
+1.1"). Every target of the table above is judged there again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Responses as the interface specification gives them | every row of its table, on the RTL and both netlists | the bench's 12 runs pass on the RTL (16 of 16 items) and on the synthesized and final netlists (24 of 24), including test=responses; the release 1.1 slave fails that bench (1,799 errors in test=responses) | run 014, sign-off |
-| Equivalence of the ECO netlist with the patched synthesis | proved, before layout and at the end | 6 of 6 items on the first ECO netlist (55 s) and on the final one; no point undecided | run 014, sign-off |
-| Frozen design (ports, placement, pins, pin order, outline) | unchanged but the four tie cells | 6 of 6 items pass | run 014, sign-off |
-| Cells added, removed, moved, resized | 44, 4, 0, 0 | 44, 4, 0, 0 | run 014, sign-off |
-| Nets rerouted | 75 that the patch changes, with the router's moves of neighbours | 100 (25 neighbours) | run 014, sign-off |
-| Mutants of the ECO's draw (the top, with the slave) | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; all 7 mutants in the new logic caught | run 014, sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 014, sign-off |
-| Setup, every corner, both modes | slack >= 0 | +0.606 ns func at ss, as release 1.1 (the same path) | run 014, sign-off |
-| Hold, every corner, both modes | slack >= 0 | +0.052 ns at ff | run 014, sign-off |
-| core_clk insertion and skew at unscheduled flops | 3.5 ns and 0.7 ns at ss and ff | 3.288 and 0.577 ns at ss, 1.227 and 0.229 ns at ff, over 7,729 registers (three more than release 1.1) | run 014, clock check |
-| Scheduled offsets, schedule table, capture order | as above | within 2.0 ns (worst +0.618 ns at ss), every row within tolerance, capture order met (tightest +0.097 ns at ff) | run 014, clock check |
-| Hold-buffer area | under 8% | 0.11% (80 cells, none added) | run 014, hold-share check |
-| SRAM input transitions | 0.15 ns | 0 of 1,212 over | run 014, SRAM transition check |
-| Slew, capacitance, antennas, DRC, LVS, IR drop | none over, clean, 3% | 0 over at every corner (after the repair of the read decode), 0 antenna nets, DRC 0 (density not checked), LVS clean, IR within the limit | run 014, sign-off |
-| Scan shift | every chain | 9 chains, 8,576 flops (chain 0 now 1,009 long), against the ECO's own chain report | run 014, scan shift check |
-| Four-state | no control output unknown after reset | pass on the patched RTL with the patched four-state bench | run 014, four-state check |
-| Views against the layout | no problem | 0 problems (GDS, LEF, netlists, SPEF, Liberty within 1 ps, SDC) | run 014, views check |
+| Responses as the interface specification gives them | every row of its table, on the RTL and both netlists | the bench's 12 runs pass on the RTL (16 of 16 items) and on the synthesized and final netlists (24 of 24), including test=responses; the release 1.1 slave failed that bench in run 014 (1,799 errors in test=responses) | run 015, sign-off |
+| Equivalence of the ECO netlist with the patched synthesis | proved, before layout and at the end | 6 of 6 items on the first ECO netlist (54 s) and on the final one; no point undecided | run 015, sign-off |
+| Frozen design (ports, placement, pins, pin order, outline) | unchanged but the four tie cells | 6 of 6 items pass | run 015, sign-off |
+| Cells added, removed, moved, resized | 44, 4, 0, 0 | 44, 4, 0, 0 | run 015, sign-off |
+| Nets rerouted | 75 that the patch changes, with the router's moves of neighbours | 100 (25 neighbours) | run 015, sign-off |
+| Mutants of the ECO's draw (the top, with the slave) | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; all 7 mutants in the new logic caught | run 015, sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 015, sign-off |
+| Setup, every corner, both modes | slack >= 0 | +0.606 ns func at ss, as release 1.1 (the same path) | run 015, sign-off |
+| Hold, every corner, both modes | slack >= 0 | +0.052 ns at ff | run 015, sign-off |
+| core_clk insertion and skew at unscheduled flops | 3.5 ns and 0.7 ns at ss and ff | 3.288 and 0.577 ns at ss, 1.227 and 0.229 ns at ff, over 7,729 registers (three more than release 1.1) | run 015, clock check |
+| Scheduled offsets, schedule table, capture order | as above | within 2.0 ns (worst +0.618 ns at ss), every row within tolerance, capture order met (tightest +0.097 ns at ff) | run 015, clock check |
+| Hold-buffer area | under 8% | 0.11% (80 cells, none added) | run 015, hold-share check |
+| SRAM input transitions | 0.15 ns | 0 of 1,212 over | run 015, SRAM transition check |
+| Slew, capacitance, antennas, DRC, LVS, IR drop | none over, clean, 3% | 0 over at every corner (after the repair of the read decode), 0 antenna nets, DRC 0 (density not in sign-off; the kit's density deck, run by hand, found none), LVS clean, IR within the limit | run 015, sign-off |
+| Scan shift | every chain | 9 chains, 8,576 flops (chain 0 now 1,009 long), against the ECO's own chain report | run 015, scan shift check |
+| Four-state | no control output unknown after reset | pass on the patched RTL with the patched four-state bench | run 015, four-state check |
+| Views against the layout | no problem | 0 problems (GDS, LEF, netlists, SPEF, Liberty within 1 ps, SDC) | run 015, views check |
 
 ## Closed and open
+
+Closed in run 015 (run record "Run 015: release 1.2 from an empty build
+folder"): release 1.2's run. One `make signoff SIGNOFF_FLAGS=--record` at
+88083f9 from an empty build folder rebuilt both levels without a stop in
+4.5 hours and gave SIGNOFF PASS on both configurations with every project
+check passing at both; the base's final database equals release 1.1's
+(md5 53e8115b) and the ECO level's equals run 014's (md5 cdf0eb23). The
+run showed that the Makefile's phony target `eco` named both the base's
+hold ECO stage and the ECO level, so `all` built the ECO level alone before
+the base's views (about 20 minutes lost, nothing left out); the hold ECO
+stage's target is now `hold_eco` (59f4a12, after the release commit). The
+kit's DRC density deck, which sign-off does not run, was run by hand on
+both GDS files and found no violation (run record, section "DRC density by
+hand").
 
 Closed in run 014 (run record "Run 014: the AXI response ECO on release
 1.1"): the AXI error responses, as a functional ECO whose level signs off
@@ -108,10 +123,11 @@ placement step repairs the new cells and nets alone.
 
 Weaknesses of release 1.2, listed and not mended:
 
-- The frozen check counts 99 nets rerouted: the patch changes 75 (41 new
-  and 34 base nets), and the router moved 24 neighbouring wires to clear its
-  spacing to the new ones. The goal allows those 24, measured on this
-  layout, since the router offers no way to hold the other wires fixed.
+- The frozen check counts 100 nets rerouted: the patch changes 75 (41 new
+  and 34 base nets), and the router moved 25 neighbouring wires to clear its
+  spacing to the new ones. The goal allows those 25, measured on this
+  layout and not derived, since the router offers no way to hold the other
+  wires fixed.
 - The ECO's mutant draw is held to the top, into which the slave is
   flattened (the other modules are mutated under the base configuration).
   It catches all seven mutants of the new logic and leaves three survivors
@@ -123,6 +139,10 @@ Weaknesses of release 1.2, listed and not mended:
 - The response tests run on both netlists only from the bench's random and
   all-ones starts; afe_rst_n's not touching the responses rests on the
   hold checks alone.
+- DRC density is not part of sign-off. The kit's density deck was run by
+  hand in run 015 (no violation, smallest clear area 0.787 on met1 against
+  0.40) and is no project check; no minimum density over windows is
+  checked.
 
 Closed in run 013 (run record "Run 013: release 1.1 from an empty build
 folder"): the core_clk insertion and skew, the last target that release 1.0
@@ -246,7 +266,10 @@ global route and hold step, 8 min for global routing and its clock check,
 repair stage, 21 min for the electrical stage, 7.5 min for the setup stage,
 14 min for the hold ECO, 8.3 min for the final stage (with one corridor
 reroute), 12 min for the final timing, GDS and views, and 39 min for the
-sign-off run (section Release): 3.7 hours before the project checks.
+sign-off run (section Release): 3.7 hours before the project checks. In
+run 015, with nothing else on the machine, the base took 2.7 hours to its
+final database, and `make signoff` of both levels 4.5 hours to its end
+(run record "Run 015: release 1.2 from an empty build folder").
 
 Run 009 went through it in a clean clone whose build folder was seeded with
 run 008's stage results up to the repair stage, whose inputs had not changed;
@@ -291,14 +314,23 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 
 ## Release
 
-Release 1.2 is not named yet. It needs one `make signoff
-SIGNOFF_FLAGS=--record` of both levels, run without a stop from a clean
-checkout with an empty build folder at one commit, to give SIGNOFF PASS on
-both configurations with every project check passing, and `signoff run
---release` on both at that commit. Run 014 built and signed off the ECO
-level on release 1.1's database (copied from run 013), not that run.
+Release 1.2 is commit 88083f9. Run 015 cloned main at that commit beside
+the project's lock folder, with an empty build folder, and ran `make signoff
+SIGNOFF_FLAGS=--record` once, without a stop, from 05:33 to 10:05 UTC on
+27 December (4.5 hours). It rebuilt the base, whose databases from
+placement to the final one equal run 013's (release 1.1) bit for bit, and
+the ECO level, whose databases equal run 014's, and gave SIGNOFF PASS on
+`signoff/rxeq.toml` (31 checks, lock and faults included) and on
+`signoff/rxeq_eco.toml` (31 checks, lock and frozen included), with every
+project check of both levels passing. Both renewals of runs/signoff.csv
+left it as committed, so the release is the run's own commit. `signoff run
+--release` then passed at 88083f9 on both: the base with 32 checks (record
+included, 38 min) and the ECO level with 32 checks (record and frozen included, 39 min). The hand-off
+views of release 1.2 are in views/eco, release 1.1's in views/, and the
+integration notes give both.
 
-Release 1.1 is commit d4912c0. Run 013 built it from a clean clone of
+Release 1.1 is commit d4912c0, and what make builds without `LEVEL=eco`
+at 88083f9 is release 1.1's database (run 015). Run 013 built it from a clean clone of
 main with an empty build folder, in one `make signoff
 SIGNOFF_FLAGS=--record` that was stopped and taken on three times in the
 same clone as fixes for its later stages landed: it started at 71be6f2
@@ -314,9 +346,11 @@ project check passing (floorplan and scan checks, scan shift through all 9 chain
 of the commit named for it, and each pull changed only the scripts of
 stages that had not yet run; the placement, tree and routed databases are
 bit for bit those of run 012's build C at 26e833e. No `make signoff` has
-run uninterrupted at one commit from an empty build folder to the end for
-release 1.1 (about 4.3 hours); that a fresh build at d4912c0 repeats this one
-rests on the stage keys and on that match, not on a second build. `signoff run
+run uninterrupted at d4912c0 itself from an empty build folder. Run 015's
+build at 88083f9 repeats run 013's databases bit for bit; between the two
+commits the base's stage scripts changed only in the final summary
+and its per-corner sessions (flow/finish.tcl, flow/corner_timing.tcl), besides the Makefile and the
+ECO level's new files. `signoff run
 signoff/rxeq.toml --release` passed its release bars at d4912c0
 (SIGNOFF PASS, 31 checks passed, record included; lock, frozen and levels
 not applicable; 34.3 min, run 013), which differs from bb450ea only in the emptied pending
