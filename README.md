@@ -231,9 +231,9 @@ the patched sources; and the flow through detailed placement
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database; the ECO part also
 synthesizes the patched RTL and runs `signoff run --early` on that netlist. A
-clean-clone run of `.ci/run` with an empty HOME at commit a31bb3c, with the
-three parts side by side, passed in 10.0 min on this machine while an ECO
-sign-off run shared it (run 014). Before the ECO part was added, a
+clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
+11.5 min on this machine while the ECO level's release run shared it (run
+015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
 clean-clone run at commit bb450ea took 18.1 min on this
 machine (15 cores, the flow pinned at 4 threads) and passed, while a
 sign-off run shared the machine, and at ca0512c 16.5 min beside a layout run
