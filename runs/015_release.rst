@@ -66,6 +66,9 @@ The run started at 05:33 UTC, and make exited 0 at 10:05, after 4 hours
    * - ECO level's sign-off, beside its checks and the base's release run
      - 10:02
      - 38 min (DRC 38.0)
+   * - ECO level's clock and SRAM transition checks, on its sign-off's parasitics
+     - 10:05
+     - 3 min
 
 The base took 2.7 hours to its final database and 3.2 hours to its views.
 A fault in the Makefile put the ECO level inside the base's build: the
@@ -74,8 +77,8 @@ phony target ``eco`` named both the base's hold ECO stage and the ECO level
 ECO stage, built the ECO level as well before the base's views. The run
 then did every step, but the ECO level's build ran alone and not beside the
 base's sign-off, which cost about 20 minutes. The hold ECO stage's target
-is now ``hold_eco`` (commit 59f4a12, after the release commit, which changes no stage key;
-``make -n all`` no longer lists the ECO level).
+is now ``hold_eco`` (commit 59f4a12, after the release commit). It changes
+no stage key, and ``make -n all`` no longer lists the ECO level.
 
 The base against release 1.1
 ----------------------------
