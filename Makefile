@@ -6,25 +6,32 @@ SHELL := /bin/bash
 # LEVEL=eco builds the functional ECO of the AXI responses in a folder of its
 # own, starting from the base's final database. The base's stage rules are
 # left out there, so that no base stage can run in the ECO's folder.
+# LEVEL=rxeq_80 builds the 80 MHz speed grade from its own synthesis with the
+# base's stage rules, in a folder of its own, on 6 threads from the tree on.
 LEVEL ?= base
 BASE_BUILD := build/rxeq
 ECO_BUILD := build/rxeq_eco
+GRADE_BUILD := build/rxeq_80
 ifeq ($(LEVEL),eco)
 BUILD := $(ECO_BUILD)
+endif
+ifeq ($(LEVEL),rxeq_80)
+BUILD := $(GRADE_BUILD)
 endif
 BUILD ?= $(BASE_BUILD)
 LANES ?= 4
 PYTHON ?= python3
-DESIGN_JSON := $(if $(filter eco,$(LEVEL)),eco/design.json,design.json)
+DESIGN_JSON := $(if $(filter eco,$(LEVEL)),eco/design.json,$(if $(filter rxeq_80,$(LEVEL)),grade/design.json,design.json))
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 OPENROAD ?= openroad -exit -no_init -threads 4
-ROUTE_OPENROAD ?= openroad -exit -no_init -threads 8
+ROUTE_OPENROAD ?= openroad -exit -no_init -threads $(if $(filter rxeq_80,$(LEVEL)),6,8)
+STAGE_LEVELS := base rxeq_80
 YOSYS ?= yosys -q
 
 TIMING_DRIVEN ?= 0
 
 export BUILD_DIR := $(BUILD)
-export LANES TIMING_DRIVEN
+export LANES TIMING_DRIVEN LEVEL
 
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -43,10 +50,9 @@ SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script $(SRAM_LIB)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/physical.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl $(SRAM_LIB)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/physical.tcl flow/global_place.tcl flow/scan.tcl \
-  flow/skew_schedule.csv flow/power.tcl flow/reports.tcl constraints/rxeq_func.sdc constraints/rxeq_environment.sdc \
-  constraints/rxeq_crossings.sdc $(SRAM_LIB)
+  flow/skew_schedule.csv flow/power.tcl flow/reports.tcl constraints/*.sdc $(SRAM_LIB)
 PLACE_INPUTS := $(BUILD)/3_1_place_gp.odb flow/setup.tcl flow/physical.tcl flow/place.tcl flow/macros.tcl flow/power.tcl \
-  flow/reports.tcl constraints/rxeq_func.sdc constraints/rxeq_environment.sdc constraints/rxeq_crossings.sdc \
+  flow/reports.tcl constraints/*.sdc \
   $(SRAM_LIB)
 TIMING_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/timing.tcl flow/reports.tcl constraints/*.sdc $(SRAM_LIB)
 STAGE_SCRIPTS := flow/setup.tcl flow/physical.tcl flow/power.tcl flow/reports.tcl flow/corners.tcl \
@@ -206,7 +212,7 @@ $(BUILD)/1_synth.v: $(KEYS)/synth
 	@mkdir -p $(LOGS)
 	RTL_FILES="$(RTL)" SYNTH_OUT=$@ /usr/bin/time -f "time synth %e s" $(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
-ifeq ($(LEVEL),base)
+ifneq ($(filter $(STAGE_LEVELS),$(LEVEL)),)
 $(BUILD)/2_floorplan.odb: $(KEYS)/floorplan
 	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "time floorplan %e s" $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
@@ -330,7 +336,7 @@ $(BUILD)/6_final.gds: $(KEYS)/gds $(BUILD)/klayout.lyt $(SRAM_LEF)
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
 	  | tee $(LOGS)/6_gds.log
 
-ifeq ($(LEVEL),base)
+ifneq ($(filter $(STAGE_LEVELS),$(LEVEL)),)
 $(REPORTS)/check_floorplan.txt: $(KEYS)/check
 	CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
@@ -360,14 +366,16 @@ COMMITTED_VIEWS := $(VIEWS)/rxeq.lef $(VIEW_MODELS) $(VIEW_SDC)
 
 views: $(VIEWS)/rxeq.gds $(VIEWS)/rxeq.lef $(VIEWS)/rxeq.v $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_SDC)
 
-# Release 1.2's views, from the ECO level, are kept apart from the base's.
-COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(LEVEL)),/eco)
+# Release 1.2's views, from the ECO level, and the speed grade's are kept
+# apart from the base's.
+COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 check-views: views
-	$(PYTHON) scripts/check_views.py --build $(BUILD) --work $(CHECKS_WORK)/views
+	$(PYTHON) scripts/check_views.py --build $(BUILD) --work $(CHECKS_WORK)/views \
+	  --constraints $(if $(filter rxeq_80,$(LEVEL)),rxeq_80,rxeq)
 
 $(KEYS)/views: FORCE | $(BUILD)/6_final.odb $(SRAM_LIB)
 	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/views.tcl flow/corridors.tcl scripts/handoff_sdc.tcl \
@@ -406,19 +414,22 @@ ECO_SOURCES := $(ECO_BUILD)/src
 ECO_KEYS := $(ECO_BUILD)/keys
 ECO_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch
 
-$(ECO_KEYS)/sources: FORCE
-	@mkdir -p $(ECO_KEYS)
-	@{ sha256sum rtl/*.sv tb/*.sv tb/*.svh tests/four_state/*.sv $(ECO_PATCHES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define patched_sources
+$(2)/keys/sources: FORCE
+	@mkdir -p $(2)/keys
+	@{ sha256sum rtl/*.sv tb/*.sv tb/*.svh tests/four_state/*.sv $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ECO_SOURCES)/patched: $(ECO_KEYS)/sources
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)/tests
-	cp -r rtl tb $(ECO_SOURCES)/
-	cp -r tests/four_state $(ECO_SOURCES)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
+$(1)/patched: $(2)/keys/sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl tb $(1)/
+	cp -r tests/four_state $(1)/tests/
+	for patch in $(3); do patch -d $(1) -p1 --no-backup-if-mismatch < $$$$patch; done
+	touch $$@
+endef
+$(eval $(call patched_sources,$(ECO_SOURCES),$(ECO_BUILD),$(ECO_PATCHES)))
 
 .PHONY: eco-sources eco-level eco
 eco-sources: $(ECO_SOURCES)/patched
@@ -488,6 +499,31 @@ $(REPORTS)/6_final.png: $(KEYS)/eco_image
 	STAGE=6_final IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl > $(LOGS)/6_final_image.log 2>&1
 endif
 
+# SPEED GRADE
+# The 80 MHz grade has release 1.2's function: the base's sources with the
+# ECO's patches, then the grade's own, copied into its build folder as the
+# ECO level's are. It is laid out from its own synthesis by the base's stage
+# rules.
+GRADE_SOURCES := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+$(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
+
+.PHONY: grade-sources compare-pins
+grade-sources: $(GRADE_SOURCES)/patched
+
+# The grade's abstract carries the base's pins on the same layers at the
+# same positions, so that it drops into the chip floorplan in place of the
+# 75 MHz block.
+compare-pins: $(GRADE_BUILD)/views/rxeq.lef
+	$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
+
+ifeq ($(LEVEL),rxeq_80)
+$(KEYS)/synth: | $(GRADE_SOURCES)/patched
+FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(GRADE_SOURCES)/rtl/rxeq_axi_slave.sv \
+  --bench $(GRADE_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
+four-state: $(GRADE_SOURCES)/patched
+endif
+
 # SIGN-OFF
 # Every level gets its sign-off run and the project's own checks, each of
 # which runs even when an earlier one has failed. The clock and SRAM
@@ -496,11 +532,13 @@ endif
 # then runs the base's sign-off beside the ECO level's build, and the ECO's
 # sign-off once the base's run has ended, since both renew runs/signoff.csv
 # under --record. Each part logs to its level's logs folder.
-SIGNOFF_CONFIG := $(if $(filter eco,$(LEVEL)),signoff/rxeq_eco.toml,signoff/rxeq.toml)
-SIGNOFF_OUT ?= build/signoff/$(if $(filter eco,$(LEVEL)),rxeq_eco,rxeq)
+SIGNOFF_NAME := $(if $(filter eco,$(LEVEL)),rxeq_eco,$(if $(filter rxeq_80,$(LEVEL)),rxeq_80,rxeq))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
-CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)
-SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views
+CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
+SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
+  $(if $(filter rxeq_80,$(LEVEL)),compare-pins)
 RUN_CHECKS := clock-checks sram-transitions
 ECO_LOGS := $(ECO_BUILD)/logs
 .PHONY: signoff-run side-checks run-checks

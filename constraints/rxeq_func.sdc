@@ -1,7 +1,8 @@
 set constraints_dir [file dirname [info script]]
 
 # CORE_CLK
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+if {![info exists core_period]} { set core_period 13.333 }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # AXI_CLK
 # The axi_clk gate passes every other core_clk pulse, so axi_clk is a divide
@@ -64,7 +65,7 @@ set_output_delay {*}$afe_outside -min 0.0 [get_ports {scan_out[8]}]
 # CORE RESET
 # core_rst_n is asynchronous. It clears the core reset synchronizer and
 # enters the divider and AFE flush synchronizers; one core_clk period bounds it.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input: only synchronizers and asynchronous clears take it.
 set_false_path -hold -from [get_ports core_rst_n]
 

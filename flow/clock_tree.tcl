@@ -39,6 +39,15 @@ set tree_gate_net 0.05
 set tree_partition_margin 0.9          ;# of each limit, for the estimate's error
 set tree_count 0
 
+# The speed grade holds the trunk to 0.36 pF on the trial route's parasitics,
+# since release 1.1's trunk read 8.6% more on sign-off's extraction than at
+# placement, and keeps each tap on one side of every macro, since a tap that
+# reaches round one detours far past its limit. The base has neither limit.
+set tree_trunk_limit [expr {$grade ? 0.36 : 0.0}]  ;# pF, 0 for none
+set tree_trunk_margin 0.005            ;# pF below the limit for the speed-up's swaps
+set tree_taps_one_side $grade
+set tree_macro_margin 2.0              ;# um inside a macro's outline
+
 proc level_master {level} { return [lindex [dict get $::tree_levels $level] 0] }
 proc level_limit {level} { return [lindex [dict get $::tree_levels $level] 1] }
 
@@ -233,7 +242,91 @@ proc build_level {groups level {at {}}} {
 
 proc build_groups {nodes level {at {}}} {
   set driver_of [expr {$at eq "" ? "node_centre" : [list apply {{point nodes} { return $point }} $at]}]
-  return [build_level [partition $nodes [level_limit $level] $driver_of [expr {$level eq "leaf"}]] $level $at]
+  set groups [partition $nodes [level_limit $level] $driver_of [expr {$level eq "leaf"}]]
+  if {$level eq "tap" && $::tree_taps_one_side} { set groups [split_across_macros $groups] }
+  return [build_level $groups $level $at]
+}
+
+# MACROS
+# Two points are across a macro when both two-leg paths between them run
+# through its outline.
+proc macro_boxes {} {
+  if {![info exists ::tree_macro_boxes]} {
+    set ::tree_macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::tree_macro_boxes [list [$inst getName] \
+        [expr {[ord::dbu_to_microns [$box xMin]] + $::tree_macro_margin}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] + $::tree_macro_margin}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] - $::tree_macro_margin}] \
+        [expr {[ord::dbu_to_microns [$box yMax]] - $::tree_macro_margin}]]
+    }
+  }
+  return $::tree_macro_boxes
+}
+
+proc segment_hits {x0 y0 x1 y1 box} {
+  lassign $box name bx0 by0 bx1 by1
+  return [expr {min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0}]
+}
+
+proc macro_between {x0 y0 x1 y1} {
+  foreach box [macro_boxes] {
+    if {([segment_hits $x0 $y0 $x1 $y0 $box] || [segment_hits $x1 $y0 $x1 $y1 $box]) &&
+        ([segment_hits $x0 $y0 $x0 $y1 $box] || [segment_hits $x0 $y1 $x1 $y1 $box])} {
+      return [lindex $box 0]
+    }
+  }
+  return ""
+}
+
+proc group_across {nodes} {
+  foreach a $nodes {
+    foreach b $nodes {
+      if {[macro_between [dict get $a x] [dict get $a y] [dict get $b x] [dict get $b y]] ne ""} { return 1 }
+    }
+  }
+  return 0
+}
+
+# A tap group with nodes across a macro is cut in two until none is.
+proc split_across_macros {groups} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] < 2 || ![group_across $group]} {
+      lappend result $group
+      continue
+    }
+    lappend result {*}[split_across_macros [split_nodes $group 2]]
+  }
+  return $result
+}
+
+# The tap nets, on the placed tree, whose driver and a load are across a
+# macro.
+proc taps_across_macros {} {
+  set block [ord::get_db_block]
+  set lines {}
+  dict for {name level} $::tree_nets {
+    if {$level ne "tap"} continue
+    set net [$block findNet $name]
+    lassign [pin_centre [driver_iterm $net]] x0 y0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_centre $iterm] x1 y1
+      set macro [macro_between {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]]
+      if {$macro ne ""} {
+        lappend lines "$name to [[$iterm getInst] getName] across $macro"
+        break
+      }
+    }
+  }
+  return $lines
+}
+
+proc trunk_load {} {
+  return [expr {[[sta::find_net clock_port_net] capacitance [sta::cmd_scene] max] * 1e12}]
 }
 
 # A lone far branch is over its limit even from the hub. Its buffer then
@@ -673,20 +766,44 @@ proc speed_latest_branches {reference_net} {
   set chains [register_ancestors $reference_net]
   estimate_parasitics {*}$::tree_parasitics
   lassign [subtree_latest $chains] latest overall
-  set swapped {}
+  set candidates {}
   dict for {name level} $::tree_nets {
     if {$level ne "first"} continue
     set driver [[driver_iterm [[ord::get_db_block] findNet $name]] getInst]
     if {![dict exists $latest $driver] || [$driver findITerm A] eq "NULL"} continue
     if {[dict get $latest $driver] < $overall - 2 * $::tree_balance_step} continue
     if {[[$driver getMaster] getName] eq $::tree_fast_first} continue
+    lappend candidates [list $driver [dict get $latest $driver]]
+  }
+
+  # Under a trunk limit the latest branches go first, and a swap that takes
+  # the trunk over the limit less its margin is taken back.
+  if {$::tree_trunk_limit > 0.0} { set candidates [lsort -real -decreasing -index 1 $candidates] }
+  set swapped {}
+  set refused {}
+  foreach candidate $candidates {
+    set driver [lindex $candidate 0]
+    set old [$driver getMaster]
     $driver swapMaster [[ord::get_db] findMaster $::tree_fast_first]
+    if {$::tree_trunk_limit > 0.0} {
+      estimate_parasitics {*}$::tree_parasitics
+      if {[trunk_load] > $::tree_trunk_limit - $::tree_trunk_margin} {
+        $driver swapMaster $old
+        lappend refused [$driver getName]
+        continue
+      }
+    }
     lappend swapped [$driver getName]
   }
   estimate_parasitics {*}$::tree_parasitics
   lassign [subtree_latest $chains] latest after
-  return [format "first-split buffers on the latest branches to buf_16: %d (%s), latest %.3f to %.3f ns" \
+  set line [format "first-split buffers on the latest branches to buf_16: %d (%s), latest %.3f to %.3f ns" \
     [llength $swapped] [join $swapped] $overall $after]
+  if {$::tree_trunk_limit > 0.0} {
+    append line [format "\nfirst-split buffers left as they were for the trunk's limit: %d (%s), trunk %.1f fF" \
+      [llength $refused] [join $refused] [expr {[trunk_load] * 1e3}]]
+  }
+  return $line
 }
 
 proc balance_tree {reference_net rounds} {

@@ -34,7 +34,7 @@ switch -- $stage {
   default { read_spef $build_dir/6_final.spef }
 }
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_$mode.sdc
+read_constraints [mode_constraints $mode]
 check_constraints
 
 # REPORTS
@@ -44,6 +44,8 @@ puts $summary
 set out [open $base.txt w]
 puts $out $summary
 puts $out [format "setup tns %.3f, hold tns %.3f" [total_negative_slack -max] [total_negative_slack -min]]
+puts $out "\npath classes"
+puts $out [path_class_summary]
 close $out
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > ${base}_setup.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > ${base}_hold.txt

@@ -3,7 +3,8 @@
 # The SRAM has only its typical view, read at both, and the SDC derates it. The
 # fast corner reads a renamed copy, since a second library of the same name is
 # dropped.
-set route_thread_count 8
+# The grade routes on 6 threads, so that it runs beside the base's 8.
+set route_thread_count [expr {$grade ? 6 : 8}]
 set fast_corner ff_n40C_1v95
 
 proc read_corner_libraries {} {
@@ -33,7 +34,7 @@ proc load_stage {stage} {
   set_parasitics_rules
   estimate_parasitics -placement
   set ::clock_tree_built 1
-  read_constraints constraints/rxeq_func.sdc
+  read_constraints [mode_constraints func]
   set_dont_use $::dont_use_cells
 }
 

@@ -12,7 +12,7 @@ set reports $build_dir/reports
 # DESIGN
 read_corner_libraries
 read_db $build_dir/3_place.odb
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_parasitics_rules
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -43,7 +43,7 @@ puts [split_heavy_leaves $clock_max_leaf_load]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 estimate_parasitics -placement
 # A split can put the two halves' buffers far apart, which loads the net
 # above them, so the nets are judged again after each round.
@@ -105,6 +105,27 @@ lassign [unscheduled_arrivals core_clk] latest earliest
 set trial_after [format "global routing after the balance: latest %.3f ns, skew %.3f ns" $latest \
   [expr {$latest - $earliest}]]
 puts $trial_after
+
+# GRADE LIMITS
+# The speed grade's trunk and taps are judged here, on the trial route.
+set grade_lines {}
+set grade_misses {}
+if {$tree_trunk_limit > 0.0} {
+  estimate_parasitics -global_routing
+  set trunk [trunk_load]
+  lappend grade_lines [format "global routing: trunk %.1f fF, limit %.0f fF" [expr {$trunk * 1e3}] \
+    [expr {$tree_trunk_limit * 1e3}]]
+  if {$trunk > $tree_trunk_limit} {
+    lappend grade_misses [format "trunk %.1f fF over %.0f on global routing" [expr {$trunk * 1e3}] \
+      [expr {$tree_trunk_limit * 1e3}]]
+  }
+}
+if {$tree_taps_one_side} {
+  set across [taps_across_macros]
+  lappend grade_lines "global routing: [llength $across] tap nets across a macro" {*}$across
+  if {[llength $across]} { lappend grade_misses "[llength $across] tap nets across a macro" }
+}
+if {[llength $grade_lines]} { puts [join $grade_lines "\n"] }
 set tree_parasitics -placement
 set tree_check_parasitics {}
 
@@ -126,7 +147,7 @@ write_db $build_dir/4_1_cts_tree.odb
 # load, or the unscheduled registers are later than 3.0 ns or spread by more
 # than 0.5 ns at ss with placement parasitics.
 lassign [unscheduled_arrivals core_clk] latest earliest
-set misses $tree_over
+set misses [concat $tree_over $grade_misses]
 if {$latest > $tree_latest_limit} { lappend misses [format "latest register %.3f ns over %.1f" $latest $tree_latest_limit] }
 if {$latest - $earliest > $tree_skew_limit} {
   lappend misses [format "skew %.3f ns over %.1f" [expr {$latest - $earliest}] $tree_skew_limit]
@@ -136,13 +157,14 @@ if {[info exists ::env(TREE_ONLY)]} { exit }
 if {[llength $misses]} { error "clocks: tree limits missed" }
 
 # REPAIR
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 estimate_parasitics -placement
 set out [open $reports/4_cts.txt w]
 puts $out $trial_before
 puts $out $speed_up
 puts $out $balance
 puts $out $trial_after
+foreach line $grade_lines { puts $out $line }
 puts $out $tree_summary
 puts $out $tree_figures
 puts $out $tree_paths
@@ -164,7 +186,7 @@ estimate_parasitics -placement
 
 # FIGURES
 puts $out [corner_summary func+test repaired]
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 puts $out [corner_summary func repaired]
 lassign [cell_area_figures] cell_area hold_area hold_count
 puts $out [format "cells %.0f um2, hold cells %d with %.0f um2 (%.2f%%)" $cell_area $hold_count $hold_area \

@@ -21,7 +21,7 @@ read_db $build_dir/4_2_cts_setup.odb
 set_parasitics_rules
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_dont_use $dont_use_cells
 
 # HOLD REPAIR
@@ -41,7 +41,7 @@ estimate_parasitics -placement
 # FIGURES
 puts $out [format "after: fast hold %.3f, hold tns %.3f (scan_en and test_mode free)" [worst_slack -min] \
   [total_negative_slack -min]]
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 puts $out [format "func: fast hold %.3f, setup %.3f" [worst_slack -min] [worst_slack -max]]
 lassign [cell_area_figures] cell_area hold_area hold_count
 puts $out [format "cells %.0f um2, hold cells %d with %.0f um2 (%.2f%%)" $cell_area $hold_count $hold_area \

@@ -17,7 +17,7 @@ set_parasitics_rules
 # in ahead of the constraints, which pick the port budgets' reference register.
 read_spef [spef_file $source_stage fast]
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 free_test_ports

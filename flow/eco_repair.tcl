@@ -26,7 +26,7 @@ proc load_extracted {stage} {
   set_parasitics_rules
   read_spef [spef_file $stage slow]
   set ::clock_tree_built 1
-  read_constraints constraints/rxeq_func.sdc
+  read_constraints [mode_constraints func]
   set_dont_use $::dont_use_cells
 }
 

@@ -363,7 +363,7 @@ detailed_placement
 set_parasitics_rules
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_dont_use $dont_use_cells
 set kept {}
 foreach inst [$block getInsts] {

@@ -9,7 +9,7 @@ set_thread_count $thread_count
 # DESIGN
 read_libraries
 read_db $build_dir/3_1_place_gp.odb
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met4 met5}
 set_dont_use $dont_use_cells

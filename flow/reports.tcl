@@ -88,3 +88,58 @@ proc timing_summary {mode} {
   lappend lines [format "%-6s %-12s hold %7.3f" $mode all [worst_slack -min]]
   return [join $lines "\n"]
 }
+
+# PATH CLASSES
+# Setup endpoints by the block's path classes, the first match winning, with
+# each class's count, worst slack and the endpoints below 0 and 0.5 ns.
+set path_classes {
+  scan        {start scan_in* end scan_out*}
+  decisions   {end dec_*}
+  axi         {start s_axi_* end s_axi_* clock axi_clk clock axi_clk_out}
+  sram_read   {start *.macro/dout*}
+  sram_write  {end *.macro/*}
+  multipliers {end lane*.mac.filter_multiply.* end lane*.mac.update_multiply.* end lane*.mac.v_*
+               end lane*.mac.delta_* end lane*.mac.leak_*}
+  broadcast   {end combiner.* end lane*.mac.error_*}
+  afe         {clock afe_clk}
+}
+
+proc path_class {start end clock} {
+  dict for {class patterns} $::path_classes {
+    foreach {kind pattern} $patterns {
+      if {[string match $pattern [dict get [dict create start $start end $end clock $clock] $kind]]} {
+        return $class
+      }
+    }
+  }
+  return other
+}
+
+proc path_class_summary {} {
+  set figures {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
+    set clock [get_property $path endpoint_clock]
+    set class [path_class [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [expr {$clock in {"" NULL} ? "" : [get_name $clock]}]]
+    set slack [get_property $path slack]
+    if {![dict exists $figures $class]} {
+      dict set figures $class [list 0 $slack 0 0 [get_full_name [get_property $path endpoint]]]
+    }
+    lassign [dict get $figures $class] count worst negative near worst_end
+    incr count
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_end [get_full_name [get_property $path endpoint]]
+    }
+    if {$slack < 0.0} { incr negative }
+    if {$slack < 0.5} { incr near }
+    dict set figures $class [list $count $worst $negative $near $worst_end]
+  }
+  set lines [list [format "%-12s %9s %9s %8s %8s  %s" class endpoints "worst ns" "below 0" "below .5" "worst endpoint"]]
+  foreach class [concat [dict keys $::path_classes] other] {
+    if {![dict exists $figures $class]} continue
+    lassign [dict get $figures $class] count worst negative near worst_end
+    lappend lines [format "%-12s %9d %9.3f %8d %8d  %s" $class $count $worst $negative $near $worst_end]
+  }
+  return [join $lines "\n"]
+}

@@ -46,7 +46,7 @@ if {$step eq "global"} {
   global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
   puts "time global_route [expr {[clock seconds] - $start}] s"
   estimate_parasitics -global_routing
-  read_constraints constraints/rxeq_func.sdc
+  read_constraints [mode_constraints func]
   puts $out [corner_summary func routed]
 
   # REPAIR
@@ -78,7 +78,7 @@ if {$step eq "global"} {
   # routing starts.
   estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt_estimate.spef
   puts $out [corner_summary func+test repaired]
-  read_constraints constraints/rxeq_func.sdc
+  read_constraints [mode_constraints func]
   puts $out [corner_summary func repaired]
   lassign [cell_area_figures] cell_area hold_area hold_count
   puts $out [format "cells %.0f um2, hold cells %d with %.0f um2 (%.2f%%)" $cell_area $hold_count $hold_area \

@@ -4,6 +4,14 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
 set thread_count 4
 
+# LEVEL
+# The 80 MHz speed grade (rxeq_80) reads its own constraints, and every
+# setting of its own is chosen by $grade, with the base's as the default.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "base"}]
+set grade [expr {$level eq "rxeq_80"}]
+set constraints_name [expr {$grade ? "rxeq_80" : "rxeq"}]
+proc mode_constraints {mode} { return constraints/${::constraints_name}_$mode.sdc }
+
 # LIBRARIES
 set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -31,7 +39,7 @@ proc read_libraries {} {
 }
 
 # SYNTHESIS
-set clock_period_ps 13333
+set clock_period_ps [expr {$grade ? 12500 : 13333}]
 set dont_use_cells {*probe* *lpflow* *macro_sparecell* *dlygate* *dlymetal* *clkdlybuf* *fah*}
 # Synthesis maps registers only to flops with a scan twin of the same pins.
 set synth_dont_use_cells {*edfx* *sedfx* *dfxbp* *dfrbp* *dfsbp* *dfbb* *dfrtn* *dlx* *dlr* *dlclkp* *sdf* *sdlclkp*}

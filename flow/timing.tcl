@@ -9,7 +9,7 @@ set stage $::env(STAGE)
 
 read_libraries
 read_db $build_dir/$stage.odb
-read_constraints constraints/rxeq_$mode.sdc
+read_constraints [mode_constraints $mode]
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met4 met5}
 check_constraints
@@ -30,5 +30,7 @@ foreach clock {core_clk axi_clk afe_clk} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+puts $out "\npath classes"
+puts $out [path_class_summary]
 close $out
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build_dir/reports/${stage}_${mode}_paths.txt

@@ -68,7 +68,7 @@ proc load_model_session {mode corner} {
   }
   set ::skipped_commands {}
   set ::clock_tree_built 1
-  set failed [catch {read_constraints constraints/rxeq_$mode.sdc} result]
+  set failed [catch {read_constraints [mode_constraints $mode]} result]
   foreach name $stubs {
     rename $name {}
     rename ${name}_kept $name

@@ -29,7 +29,7 @@ if {$failed} { error "axi_clock_out: $spef: $result" }
 if {[regexp {\[(WARNING|ERROR)[^\n]*} $messages first]} { error "axi_clock_out: $spef does not load cleanly: $first" }
 
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 
 # FORWARDED CLOCK
 # The arrival at the port counts from the core_clk edge, with the driving cell

@@ -524,9 +524,16 @@ def check_sdc(arguments, mode, corner, sessions, problems):
         if re.match(r"\s*source\b", line) or "$" in line.split("#")[0]:
             problems.append(f"sdc {mode} {corner}:{number}: '{line.strip()}' is not resolved")
     reasons = [line.strip() for line in text.splitlines() if line.strip().startswith("#")]
-    for sdc in [f"constraints/{TOP}_{mode}.sdc"] + re.findall(r"constraints_dir/(\S+\.sdc)", Path(f"constraints/{TOP}_{mode}.sdc").read_text()):
-        sdc = sdc if sdc.startswith("constraints/") else f"constraints/{sdc}"
-        for line in Path(sdc).read_text().splitlines():
+    pending = [f"constraints/{arguments.constraints}_{mode}.sdc"]
+    seen = set()
+    while pending:
+        sdc = pending.pop(0)
+        if sdc in seen:
+            continue
+        seen.add(sdc)
+        source = Path(sdc).read_text()
+        pending += [f"constraints/{name}" for name in re.findall(r"constraints_dir/(\S+\.sdc)", source)]
+        for line in source.splitlines():
             if line.strip().startswith("#") and line.strip() not in reasons:
                 problems.append(f"sdc {mode} {corner}: comment '{line.strip()}' of {sdc} is missing")
 
@@ -555,6 +562,7 @@ def main():
     parser.add_argument("--build", type=Path, default=Path("build/rxeq"))
     parser.add_argument("--views", type=Path, help="default: BUILD/views")
     parser.add_argument("--lef", type=Path, help="abstract to check in place of VIEWS/rxeq.lef")
+    parser.add_argument("--constraints", default=TOP, help="the level's SDC name, constraints/NAME_MODE.sdc")
     parser.add_argument("--work", type=Path, default=Path("build/checks/views"))
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
@@ -594,7 +602,7 @@ def main():
             if "sdc" in arguments.only:
                 for corner in arguments.corners:
                     for mode in arguments.modes:
-                        for label, sdc in [("project", f"constraints/{TOP}_{mode}.sdc"),
+                        for label, sdc in [("project", f"constraints/{arguments.constraints}_{mode}.sdc"),
                                            ("handoff", str(arguments.views / f"{TOP}_{mode}_{corner}.sdc"))]:
                             sessions[(mode, corner, label)] = pool.submit(
                                 run_session, arguments, arguments.work, f"slack_{mode}_{corner}_{label}",

@@ -26,7 +26,7 @@ switch -- $corner {
 }
 read_db $database
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 set_parasitics_rules
 if {$spef eq "estimate"} {
   estimate_parasitics -placement

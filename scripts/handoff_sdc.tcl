@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow views.tcl]
 
 set mode $::env(MODE)
 set corner [view_corner]
-set source_sdc constraints/rxeq_$mode.sdc
+set source_sdc [mode_constraints $mode]
 set handoff_sdc $views_dir/${design_top}_${mode}_$corner.sdc
 
 # DESIGN

@@ -17,7 +17,7 @@ read_liberty [cell_lib $corner]
 read_liberty $::env(SRAM_LIBERTY)
 read_db $database
 set ::clock_tree_built 1
-read_constraints constraints/rxeq_func.sdc
+read_constraints [mode_constraints func]
 
 # The test ports are left free, so that the scan and bypass arcs into a pin
 # count as they do in the repair.
