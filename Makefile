@@ -71,7 +71,7 @@ GDS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(SRAM_GDS) $(LAYER_MAP)
 CHECK_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb flow/setup.tcl flow/physical.tcl flow/scan.tcl \
   flow/skew_schedule.csv flow/macros.tcl scripts/check_floorplan.tcl
 
-.PHONY: all ci ci-function ci-flow ci-function-eco repair signoff views views-update check-views clock-checks hold-share sram-transitions scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
+.PHONY: all ci ci-function ci-flow ci-function-eco ci-grade repair signoff views views-update check-views clock-checks hold-share sram-transitions scan-shift four-state synth floorplan global_place place timing check images cts global_route route \
   electrical setup hold_eco final final_timing gds early clean eco-sources FORCE
 all: synth floorplan global_place place timing check images cts global_route route repair electrical setup hold_eco final final_timing gds
 
@@ -81,7 +81,7 @@ all: synth floorplan global_place place timing check images cts global_route rou
 # database. The three parts run side by side, each with its output kept
 # together.
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-function ci-flow ci-function-eco
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-function ci-flow ci-function-eco ci-grade
 
 ci-function:
 	$(PYTHON) model/check_model.py
@@ -99,6 +99,13 @@ ci-function-eco: eco-sources
 	signoff run signoff/rxeq_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco
 	$(MAKE) --no-print-directory LEVEL=eco synth
 	signoff run signoff/rxeq_eco.toml --early $(ECO_BUILD)/1_synth.v --out build/signoff/ci-early-eco
+
+# The speed grade's lock, design and bench on its sources, its synthesis and
+# the sign-off's early run on that netlist
+ci-grade: grade-sources
+	signoff run signoff/rxeq_80.toml --only lock,design,bench --out build/signoff/ci-grade
+	$(MAKE) --no-print-directory LEVEL=rxeq_80 synth
+	signoff run signoff/rxeq_80.toml --early $(GRADE_BUILD)/1_synth.v --out build/signoff/ci-early-grade
 
 # PROJECT CHECKS
 # The scan shift check takes about ten minutes, all of it in Icarus on the
@@ -508,7 +515,7 @@ GRADE_SOURCES := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
 $(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
 
-.PHONY: grade-sources compare-pins
+.PHONY: grade-sources compare-pins compare-rtl
 grade-sources: $(GRADE_SOURCES)/patched
 
 # The grade's abstract carries the base's pins on the same layers at the
@@ -516,6 +523,12 @@ grade-sources: $(GRADE_SOURCES)/patched
 # 75 MHz block.
 compare-pins: $(GRADE_BUILD)/views/rxeq.lef
 	$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
+
+# Release 1.2's RTL and the grade's, side by side on every bench run, with
+# every port compared in every cycle.
+compare-rtl: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
+	$(PYTHON) scripts/compare_rtl.py --reference $(ECO_SOURCES) --candidate $(GRADE_SOURCES) --design grade/design.json \
+	  --work build/checks/rxeq_80/compare_rtl
 
 ifeq ($(LEVEL),rxeq_80)
 $(KEYS)/synth: | $(GRADE_SOURCES)/patched
@@ -538,7 +551,7 @@ SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
 SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
-  $(if $(filter rxeq_80,$(LEVEL)),compare-pins)
+  $(if $(filter rxeq_80,$(LEVEL)),compare-pins compare-rtl)
 RUN_CHECKS := clock-checks sram-transitions
 ECO_LOGS := $(ECO_BUILD)/logs
 .PHONY: signoff-run side-checks run-checks

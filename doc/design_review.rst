@@ -5,7 +5,8 @@ Before design work the plan was reviewed against the requirements, by
 working concrete cases through it until they failed. Each finding below is
 such a failing case. A second review of the plan added the cases S1 to S5,
 a review of the clock distribution for release 1.1 added R18 to R23, and a
-review of the functional ECO for release 1.2 added E1 to E3. The
+review of the functional ECO for release 1.2 added E1 to E3, and a review
+of the 80 MHz speed grade for release 1.3 added G1 to G4. The
 table gives each case, its severity, the fix and what covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -256,3 +257,53 @@ table gives each case, its severity, the fix and what covers it. Bench runs are 
      - the ECO bench's unmapped reads on the final netlist (gate-level runs
        of test=responses); sign-off's equivalence; the ECO stage's report
        of each register's gates
+   * - G1
+     - An RTL change for the grade is not checked against the cycle rules.
+       One more register on the error broadcast changes no decision and no
+       coefficient, since a pair's error is next used about 45 cycles
+       later, and equivalence compares the grade's netlist only with the
+       grade's own RTL.
+     - serious
+     - The grade's configuration keeps the base's planted faults (late
+       error, coefficient reference) on its own sources. A project script
+       runs release 1.2's RTL and the grade's side by side on every bench
+       run and compares every port in every cycle.
+     - sign-off's faults check on rxeq_80; ``make LEVEL=rxeq_80
+       compare-rtl``, which fails on a decision port delayed by one cycle
+       and on an error broadcast delayed by one cycle (through the lanes'
+       adaptation-latency assertion). A register added inside a lane behind
+       that assertion passes both, and is listed in the README.
+   * - G2
+     - A tighter load rule for the grade's trunk conflicts with the tree
+       script that the base shares. Changing the shared limits rebuilds
+       the base's tree and breaks releases 1.1 and 1.2, and a trunk over
+       about 0.368 pF at placement fails its load check only after
+       routing.
+     - serious
+     - Every flow setting of the grade is chosen by level, with the base's
+       value as the default. The grade's trunk is held to 0.36 pF and no
+       tap net may cross a macro, both judged in the tree stage on its
+       trial route, where a miss stops the build.
+     - the tree stage's report on rxeq_80; the md5 of the base's and the
+       ECO level's databases in the release run
+   * - G3
+     - Three full levels in one ``make signoff`` leave little margin. A
+       third level of about the base's length beside it, with about 5%
+       lost to sharing and a third sign-off, comes to about 5.4 hours if
+       the sign-offs run one after another.
+     - serious
+     - Sign-off writes its record under a lock with one row set per
+       configuration, so the three sign-offs and their checks may overlap.
+       The Makefile states their order, and the run starts at the
+       beginning of a session, planned at 5.5 hours with 6.5 hours at
+       most.
+     - the release run's stage times in its run record
+   * - G4
+     - The line-locked run is not harder at 80 MHz. With afe_clk at
+       117.19 ns, eight of its periods are 75 core cycles again, so
+       test=freeze never aims FREEZE writes at frame cycles 75 to 79, and
+       the AXI run's CTRL.INIT sweep is fixed to a 75-cycle frame.
+     - minor
+     - The plan's claim is corrected. The bench is locked for the grade, so
+       the gap is listed rather than mended.
+     - none; listed in the README
