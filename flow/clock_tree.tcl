@@ -46,6 +46,11 @@ set tree_count 0
 set tree_trunk_limit [expr {$grade ? 0.36 : 0.0}]  ;# pF, 0 for none
 set tree_trunk_margin 0.005            ;# pF below the limit for the speed-up's swaps
 set tree_taps_one_side $grade
+# The grade's first split stands straight above the clock pin, at the level
+# below's median height, so that the trunk has no horizontal run: on its
+# first trial route the trunk read 387 fF, 72 fF of it in a 337 um run on
+# met3 to the median.
+set tree_hub_above_pin $grade
 set tree_macro_margin 2.0              ;# um inside a macro's outline
 
 proc level_master {level} { return [lindex [dict get $::tree_levels $level] 0] }
@@ -514,6 +519,9 @@ proc build_core_tree {schedule} {
   # each drives its own sector from there. Each clock gate has a first-split
   # buffer of its own, whose light net pays back the gate's slower stage.
   set hub [node_median [concat $upper $gate_nodes]]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  if {$::tree_hub_above_pin} { set hub [list $port_x [lindex $hub 1]] }
   set first_groups {}
   foreach group [partition $upper [level_limit first] [list apply {{point nodes} { return $point }} $hub]] {
     if {[llength $group] == 1} { set group [list [pull_towards [lindex $group 0] $hub [level_limit first]]] }
@@ -524,8 +532,6 @@ proc build_core_tree {schedule} {
 
   # ROOT
   # The buffer at the pin drives the trunk straight to the first split.
-  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-  set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster [level_master root]] clock_port]
   set trunk [odb::dbNet_create $block clock_port_net]
   $trunk setSigType CLOCK

@@ -47,8 +47,12 @@ proc free_test_ports {} {
 }
 
 # Hold repair may use the delay cells, which give the most delay for their
-# area. Setup repair keeps them out.
+# area. Setup repair keeps them out. Hold is repaired at ff alone, which sees
+# no setup at ss, so the grade leaves out dlygate4sd3_1 (about 0.42 ns at ff
+# and 1.15 ns at ss): release 1.1's one on scan_in[2] takes 1.257 ns of that
+# path at ss, which at 12.5 ns would miss setup by 0.227 ns.
 set hold_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+if {$grade} { set hold_cells [lrange $hold_cells 0 1] }
 set hold_margin 0.05
 
 proc repair_hold {} {
