@@ -23,10 +23,19 @@ LANES ?= 4
 PYTHON ?= python3
 DESIGN_JSON := $(if $(filter eco,$(LEVEL)),eco/design.json,$(if $(filter rxeq_80,$(LEVEL)),grade/design.json,design.json))
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-OPENROAD ?= openroad -exit -no_init -threads 4
-ROUTE_OPENROAD ?= openroad -exit -no_init -threads $(if $(filter rxeq_80,$(LEVEL)),6,8)
 STAGE_LEVELS := base rxeq_80
-YOSYS ?= yosys -q
+
+# THREADS
+# make signoff runs the levels side by side, and each tool session then holds
+# as many of the pool's tokens as it runs threads (scripts/lease.sh). A
+# stage's thread count is the same with or without the pool, and so is its
+# result.
+LEASE ?=
+leased = $(if $(LEASE),$(LEASE) $(1) )
+ROUTE_THREADS := $(if $(filter rxeq_80,$(LEVEL)),6,8)
+OPENROAD ?= $(call leased,4)openroad -exit -no_init -threads 4
+ROUTE_OPENROAD ?= $(call leased,$(ROUTE_THREADS))openroad -exit -no_init -threads $(ROUTE_THREADS)
+YOSYS ?= $(call leased,1)yosys -q
 
 TIMING_DRIVEN ?= 0
 
@@ -112,10 +121,10 @@ ci-grade: grade-sources
 # core_clk chains, so it stays out of CI.
 SCAN_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(SCAN_DATABASE) --work $(CHECKS_WORK)/scan_shift
+	$(call leased,1)$(PYTHON) scripts/scan_shift.py $(SCAN_DATABASE) --work $(CHECKS_WORK)/scan_shift
 
 four-state:
-	$(PYTHON) scripts/four_state.py --work $(CHECKS_WORK)/four_state $(FOUR_STATE_ARGS)
+	$(call leased,1)$(PYTHON) scripts/four_state.py --work $(CHECKS_WORK)/four_state $(FOUR_STATE_ARGS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -338,7 +347,7 @@ $(BUILD)/klayout.lyt: $(KEYS)/gds
 	  $(abspath $(SRAM_LEF)) --reference-dir $(abspath $(BUILD)) --map-files $(LAYER_MAP)
 
 $(BUILD)/6_final.gds: $(KEYS)/gds $(BUILD)/klayout.lyt $(SRAM_LEF)
-	/usr/bin/time -f "time gds %e s" klayout -zz -rd design_name=rxeq -rd in_def=$(BUILD)/6_final.def \
+	/usr/bin/time -f "time gds %e s" $(call leased,1)klayout -zz -rd design_name=rxeq -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
 	  | tee $(LOGS)/6_gds.log
@@ -381,7 +390,7 @@ views-update: views
 	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 check-views: views
-	$(PYTHON) scripts/check_views.py --build $(BUILD) --work $(CHECKS_WORK)/views \
+	$(call leased,8)$(PYTHON) scripts/check_views.py --build $(BUILD) --work $(CHECKS_WORK)/views \
 	  --constraints $(if $(filter rxeq_80,$(LEVEL)),rxeq_80,rxeq)
 
 $(KEYS)/views: FORCE | $(BUILD)/6_final.odb $(SRAM_LIB)
@@ -522,12 +531,12 @@ grade-sources: $(GRADE_SOURCES)/patched
 # same positions, so that it drops into the chip floorplan in place of the
 # 75 MHz block.
 compare-pins: $(GRADE_BUILD)/views/rxeq.lef
-	$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
+	$(call leased,1)$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
 
 # Release 1.2's RTL and the grade's, side by side on every bench run, with
 # every port compared in every cycle.
 compare-rtl: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
-	$(PYTHON) scripts/compare_rtl.py --reference $(ECO_SOURCES) --candidate $(GRADE_SOURCES) --design grade/design.json \
+	$(call leased,4)$(PYTHON) scripts/compare_rtl.py --reference $(ECO_SOURCES) --candidate $(GRADE_SOURCES) --design grade/design.json \
 	  --work build/checks/rxeq_80/compare_rtl
 
 ifeq ($(LEVEL),rxeq_80)
@@ -541,44 +550,58 @@ endif
 # Every level gets its sign-off run and the project's own checks, each of
 # which runs even when an earlier one has failed. The clock and SRAM
 # transition checks read the run's extracted parasitics, so they follow it,
-# and the others run beside it. make signoff builds the base and its views,
-# then runs the base's sign-off beside the ECO level's build, and the ECO's
-# sign-off once the base's run has ended, since both renew runs/signoff.csv
-# under --record. Each part logs to its level's logs folder.
+# and the others run beside it. make signoff runs three lanes: the speed
+# grade from its first stage, beside the base, and the ECO level once the
+# base's final database is built. Each lane builds its level and its views,
+# then signs it off. Every tool session holds tokens of a pool of
+# SIGNOFF_POOL threads, so the lanes never keep more busy. Sign-off records
+# its figures under a lock, one row set per configuration, so the three
+# sign-offs may overlap. Each lane logs to its level's logs folder.
 SIGNOFF_NAME := $(if $(filter eco,$(LEVEL)),rxeq_eco,$(if $(filter rxeq_80,$(LEVEL)),rxeq_80,rxeq))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
+SIGNOFF_POOL ?= 15
+SIGNOFF_THREADS ?= 7
 CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
 SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
   $(if $(filter rxeq_80,$(LEVEL)),compare-pins compare-rtl)
 RUN_CHECKS := clock-checks sram-transitions
-ECO_LOGS := $(ECO_BUILD)/logs
-.PHONY: signoff-run side-checks run-checks
-signoff: all views
-	@mkdir -p $(ECO_LOGS); status=0; \
-	$(MAKE) --no-print-directory side-checks > $(LOGS)/signoff_side_checks.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory LEVEL=eco eco-level views > $(ECO_LOGS)/signoff_level.log 2>&1 & level=$$!; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory run-checks > $(LOGS)/signoff_run_checks.log 2>&1 & run=$$!; \
-	if wait $$level; then \
-	  $(MAKE) --no-print-directory LEVEL=eco side-checks > $(ECO_LOGS)/signoff_side_checks.log 2>&1 & eco_side=$$!; \
-	  $(MAKE) --no-print-directory LEVEL=eco signoff-run || status=1; \
-	  $(MAKE) --no-print-directory LEVEL=eco run-checks || status=1; \
-	  wait $$eco_side || status=1; \
+LANE_BUILD := $(if $(filter eco,$(LEVEL)),eco-level views,all views)
+LANE_LOGS := $(BASE_BUILD)/logs $(ECO_BUILD)/logs $(GRADE_BUILD)/logs
+.PHONY: signoff-run side-checks run-checks signoff-lane
+signoff:
+	@mkdir -p $(LANE_LOGS); status=0; \
+	export LEASE=$(CURDIR)/scripts/lease.sh LEASE_POOL=$(CURDIR)/build/threads LEASE_SIZE=$(SIGNOFF_POOL); \
+	$(MAKE) --no-print-directory LEVEL=rxeq_80 signoff-lane > $(GRADE_BUILD)/logs/signoff_lane.log 2>&1 & grade=$$!; \
+	if $(MAKE) --no-print-directory all > $(BASE_BUILD)/logs/signoff_build.log 2>&1; then \
+	  $(MAKE) --no-print-directory LEVEL=eco signoff-lane > $(ECO_BUILD)/logs/signoff_lane.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory signoff-lane > $(BASE_BUILD)/logs/signoff_lane.log 2>&1 || status=1; \
+	  wait $$eco || status=1; \
 	else \
-	  echo "make signoff: the ECO level did not build"; status=1; \
+	  echo "make signoff: the base did not build, so neither did the ECO level"; status=1; \
 	fi; \
+	wait $$grade || status=1; \
+	for log in $(BASE_BUILD)/logs/signoff_lane.log $(ECO_BUILD)/logs/signoff_lane.log \
+	  $(GRADE_BUILD)/logs/signoff_lane.log; do \
+	  [ -f $$log ] && { echo "==> $$log"; tail -n 60 $$log; }; \
+	done; \
+	exit $$status
+
+signoff-lane:
+	@status=0; \
+	$(MAKE) --no-print-directory $(LANE_BUILD) || { echo "make signoff: $(LEVEL) did not build"; exit 1; }; \
+	$(MAKE) --no-print-directory side-checks > $(LOGS)/signoff_side_checks.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory run-checks > $(LOGS)/signoff_run_checks.log 2>&1 || status=1; \
 	wait $$side || status=1; \
-	wait $$run || status=1; \
-	for log in $(ECO_LOGS)/signoff_level.log $(LOGS)/signoff_side_checks.log $(LOGS)/signoff_run_checks.log \
-	  $(ECO_LOGS)/signoff_side_checks.log; do \
-	  [ -f $$log ] && { echo "==> $$log"; tail -n 40 $$log; }; \
+	for log in $(LOGS)/signoff_side_checks.log $(LOGS)/signoff_run_checks.log; do \
+	  echo "==> $$log"; tail -n 30 $$log; \
 	done; \
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call leased,$(SIGNOFF_THREADS))signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 side-checks run-checks:
 	@status=0; \
@@ -591,12 +614,12 @@ side-checks run-checks:
 SIGNOFF_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/ss_*.spef) $(SIGNOFF_OUT)/parasitics/ss.spef)
 SIGNOFF_FAST_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/ff_*.spef) $(SIGNOFF_OUT)/parasitics/ff.spef)
 clock-checks:
-	$(PYTHON) scripts/clock_checks.py --database $(BUILD)/6_final.odb --spef-slow $(SIGNOFF_SLOW_SPEF) \
+	$(call leased,4)$(PYTHON) scripts/clock_checks.py --database $(BUILD)/6_final.odb --spef-slow $(SIGNOFF_SLOW_SPEF) \
 	  --spef-fast $(SIGNOFF_FAST_SPEF) --schedule flow/skew_schedule.csv --work $(CHECKS_WORK)/clocks \
 	  --table $(VIEWS)/rxeq_skew_schedule.rst --source "the final database with sign-off's extracted parasitics"
 
 hold-share:
-	$(PYTHON) scripts/hold_share.py --database $(BUILD)/6_final.odb --work $(CHECKS_WORK)/hold_share \
+	$(call leased,1)$(PYTHON) scripts/hold_share.py --database $(BUILD)/6_final.odb --work $(CHECKS_WORK)/hold_share \
 	  --table $(VIEWS)/rxeq_hold_share.rst
 
 # The delay of the forwarded clock at its pin, from which the AXI budgets
@@ -614,7 +637,7 @@ axi-clock-out:
 # extracted parasitics.
 SRAM_TRANSITIONS_WORK ?= $(CHECKS_WORK)/sram_transitions
 sram-transitions:
-	$(PYTHON) scripts/sram_transitions.py --database $(BUILD)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
+	$(call leased,2)$(PYTHON) scripts/sram_transitions.py --database $(BUILD)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
 	  --liberty $(SRAM_LIB) --work $(SRAM_TRANSITIONS_WORK) --table $(REPORTS)/sram_transitions.rst \
 	  --source "the final database with sign-off's extracted parasitics"
 
