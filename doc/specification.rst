@@ -963,3 +963,88 @@ leaves. The goals follow from the patch:
        pin (75), and the neighbouring nets whose wires the router moves to
        clear its spacing to the new ones: 25 on run 014's layout, a count
        measured there and not derived
+
+Speed grade: 80 MHz
+-------------------
+
+Release 1.3 adds a faster grade of the block, ``rxeq_80``, with core_clk at
+80 MHz (12.5 ns). Four lanes at 72 cycles a symbol then carry 1.111 Mbaud
+where the 75 MHz block carries 1.042 Mbaud. The grade has release 1.2's
+function and pins, and drops into the chip floorplan in place of the 75 MHz
+block, so its outline, macro placement, pin positions and layers and supply
+grid are the base's. The base and the ECO level keep building bit for bit.
+
+- The grade's sources are release 1.2's, made as the ECO level's are: the
+  base's RTL and bench with the patches of ``eco/`` applied to a copy in
+  ``build/rxeq_80/src`` (``make grade-sources``), then any patch of its own
+  in ``grade/``. Its design JSON (``grade/design.json``) sets core_clk to
+  12.5 ns, so every bench run and the workload's activity are at 80 MHz.
+- Its SDCs set the period and source the base's (``constraints/rxeq_80_*.sdc``).
+  The base's SDCs take the period from a variable that defaults to 13.333
+  ns, and their hand-off copies are unchanged byte for byte.
+- The grade is laid out from its own synthesis by the base's stage rules
+  (``make LEVEL=rxeq_80``). Each flow setting of its own is chosen by level
+  in the flow scripts, with the base's as the default, and the stage keys
+  carry the scripts, so no base stage changes.
+
+We keep the RTL unless a report shows a path that placement, sizing and the
+skew schedule cannot close. Such a change would be a patch in ``grade/``,
+naming the path and its slack, that may retime registers or restructure
+logic within the present stages and must not move any cycle at the ports,
+the 72-cycle frame or the 9-cycle adaptation delay. ``make LEVEL=rxeq_80
+compare-rtl`` runs release 1.2's RTL and the grade's on every bench run and
+compares every port in every cycle, and the grade's sign-off keeps the
+base's planted faults on the grade's sources.
+
+The budgets at 12.5 ns follow from the base's. The port budgets stay in ns,
+so the time left inside the block shrinks by the period's 0.833 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or target
+     - 75 MHz block
+     - 80 MHz grade
+   * - register to register at ss, after 0.4 ns of uncertainty
+     - 12.933 ns
+     - 12.1 ns
+   * - SRAM read, data after the falling edge
+     - 6.667 ns
+     - 6.25 ns
+   * - decisions, after the 6.0 ns output budget
+     - 7.333 ns
+     - 6.5 ns
+   * - AXI, after the 13.3 ns budgets on the 25.0 ns axi_clk
+     - 13.366 ns
+     - 11.7 ns
+   * - scan ports in func, after the 10 ns budgets
+     - 3.333 ns
+     - 2.5 ns
+   * - AFE inputs, 50 ns on afe_clk
+     - 75 ns
+     - 75 ns
+   * - adaptation delay
+     - 9 cycles, 120 ns
+     - 9 cycles, 112.5 ns
+
+Scan shift (40 ns), insertion, skew and offsets (3.5, 0.7 and 2.0 ns), the
+hold-buffer share, utilization, IR drop, SRAM input transitions and
+clock-pin slew keep the base's figures. The SRAMs are taken at 6.4 mW each
+at the workload for IR drop, their 6 mW at 75 MHz scaled by frequency.
+
+The grade's own flow settings are these.
+
+- The first split of the core_clk tree stands straight above the clock pin,
+  at the median height of the level below, where the base's stands at the
+  median of that level. The trunk then has no horizontal run, and the tree
+  stage holds it to 0.36 pF on its trial route (release 1.1's trunk read
+  8.6% more on sign-off's extraction than at placement). The speed-up of the
+  latest branches takes back any swap that would pass that limit less 5 fF.
+- The tree stage cuts a tap group in two while any two of its leaf
+  buffers lie across a macro from each other, and stops if a tap net's
+  driver and a load still do on the trial route.
+- Hold repair, which runs at ff alone, leaves out dlygate4sd3_1. At ss that
+  cell takes about 1.15 ns, and on release 1.1 one sat on scan_in[2], whose
+  setup slack at 12.5 ns would be -0.227 ns with it.
+- Routing stages run on 6 threads, so that the grade builds beside the
+  base's 8 within the machine's 15.
