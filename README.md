@@ -22,6 +22,14 @@ with every project check passing at both levels. `signoff run --release`
 passed on both at that commit (section Release). Nothing stands in
 `signoff/pending`.
 
+**Release 1.3, an 80 MHz speed grade of release 1.2, is not signed off
+yet.** The grade is release 1.2's function, pin for pin, closed at core_clk
+12.5 ns as a level of its own (`grade/`, `make LEVEL=rxeq_80`,
+`signoff/rxeq_80.toml`), with the base's outline, macros, pins and grid
+(specification, section "Speed grade: 80 MHz"). Its first build, run 016,
+is a dev run in main's build folder (section "Release 1.3, the 80 MHz
+grade"); no `make signoff` has yet built all three levels at one commit.
+
 Release 1.1, the base, is kept and is what make builds without
 `LEVEL=eco`. Its tree is the flow's own, planned stage by stage
 (specification, section "Clock tree and skew schedule"): 3.288 ns and
