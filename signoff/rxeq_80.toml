@@ -20,11 +20,11 @@ lef = "build/rxeq_80/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # POWER
 # Each SRAM is taken at 6.4 mW at the workload, its 6 mW at 75 MHz scaled by
-# frequency. Its Liberty view gives 2.921 mW at 75 MHz on average, so 3.116 mW
-# at 80 MHz, and the rest is added here.
+# frequency. Its Liberty view gives 3.094 mW there on average (run 016), so
+# the rest is added here.
 [power]
 workload = "test=workload"
-macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 3.284
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 3.306
 # Feed points at the ends of the met5 straps on the L's outer edges: the west
 # edge for every strap, the east edge for the south arm's.
 sources.VPWR = [

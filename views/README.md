@@ -12,6 +12,8 @@ The block is handed off as an L-shaped hard macro of 2582.44 x 2584.00 um with i
 
 Release 1.2, the functional ECO of the AXI responses, has its own set in `eco/`, written by `make LEVEL=eco views` from the ECO level's final database into `build/rxeq_eco/views/` and renewed by `make LEVEL=eco views-update`. Its files have the same names and content as those below, and the ECO's sign-off configuration holds them equal to the rebuilt ones. The files here are release 1.1's.
 
+The 80 MHz speed grade of release 1.3 has its set in `rxeq_80/`, written by `make LEVEL=rxeq_80 views` from the grade's final database into `build/rxeq_80/views/` and renewed by `make LEVEL=rxeq_80 views-update`, with its schedule and hold-share tables beside them. Its abstract carries the pins of `rxeq.lef` here on the same layers at the same positions (`make LEVEL=rxeq_80 compare-pins`), and the grade's sign-off configuration holds the set equal to the rebuilt one.
+
 Two hand-off tables are committed here as well, written from the final database by the project checks (`make clock-checks`, `make hold-share`) into the build folder's views: `rxeq_skew_schedule.rst` (each offset clock pin and capture group, intended and achieved arrival at ss and ff, the path served with its setup slack at ss and hold slack at ff, and how the offset was chosen) and `rxeq_hold_share.rst` (the hold-buffer area share). Sign-off does not compare them.
 
 The rest of the set is too large to commit and stays in the build folder:
