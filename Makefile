@@ -562,7 +562,9 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_POOL ?= 15
-SIGNOFF_THREADS ?= 7
+# A sign-off run kept 3.5 threads busy on average (run 016: 7,098 s of CPU
+# time in 2,039 s), so it holds 5 tokens.
+SIGNOFF_THREADS ?= 5
 CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
 SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
   $(if $(filter rxeq_80,$(LEVEL)),compare-pins compare-rtl)

@@ -66,6 +66,62 @@ axi_clk_out and model figures were measured in run 014 and not again.
      - run 014, timing models (BVALID 3.82 ns and RVALID 4.25 ns at ss,
        each 0.02 ns later than in release 1.1)
 
+Release 1.3: the 80 MHz grade
+-----------------------------
+
+Release 1.3 adds ``rxeq_80``, a speed grade of release 1.2 for core_clk at
+80 MHz (12.5 ns), and so axi_clk at 40 MHz on axi_clk_out. Its function,
+ports, outline, pins with their layers and positions, supply grid and port
+budgets in ns are release 1.2's, so it takes the 75 MHz block's place in the
+chip floorplan unchanged. Its abstract was compared pin by pin with release
+1.1's (171 pins and 297 rectangles, no difference). The grade's views are in
+``views/rxeq_80/`` and are built into ``build/rxeq_80/views`` by ``make
+LEVEL=rxeq_80 views``. A chip that uses the grade reads those views and its
+own SDC at 12.5 ns; the figures of the other sections are the 75 MHz
+block's. The grade has not yet been through a release run (README, section
+Release), and its figures come from run 016's dev build (run record "Run
+016: the 80 MHz speed grade's first build"), judged by its sign-off and the
+project checks on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.3 figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk, latest unscheduled register and skew
+     - 3.132 and 0.602 ns
+     - (not judged)
+     - 1.157 and 0.233 ns
+   * - axi_clk_out at its pin after core_clk at its pin, late and early
+     - 2.836 and 2.566 ns
+     - 1.572 and 1.423 ns
+     - 1.044 and 0.944 ns
+   * - setup slack in func
+     - +0.248 ns (sequencer.hold_pos[0])
+     - +1.268 ns
+     - +1.570 ns
+   * - output setup slack in func (scan_out[1] on its 10 ns budget)
+     - +0.305 ns
+     - +1.224 ns
+     - +1.569 ns
+   * - hold slack in func, and at outputs
+     - +0.090 and +0.798 ns
+     - +0.043 and +0.384 ns
+     - +0.033 and +0.231 ns
+
+The grade's port budgets leave this much at ss on sign-off's parasitics:
+decisions +4.151 ns, AXI +4.722 ns, scan ports +0.305 ns (8 of 18 under
+0.5 ns), and the AFE side +10.814 ns. Release 1.3's clock structure is
+release 1.1's but for the first split of the core_clk tree, which stands
+straight above the clock pin (specification, section "Speed grade: 80 MHz").
+Every core_clk register's clock passes the same six stages, and the skew
+schedule's offsets are within +0.524 ns at ss (coef1) and +0.234 ns at ff.
+Power at the workload is 146.9 mW at tt with each SRAM taken at 6.4 mW, and
+the static drop is 0.47% on the worse rail with the feed points of the
+section Power.
+
 Outline and keep-outs
 ---------------------
 

@@ -102,7 +102,64 @@ it was first built (run record "Run 014: the AXI response ECO on release
 | Four-state | no control output unknown after reset | pass on the patched RTL with the patched four-state bench | run 015, four-state check |
 | Views against the layout | no problem | 0 problems (GDS, LEF, netlists, SPEF, Liberty within 1 ps, SDC) | run 015, views check |
 
+### Release 1.3, the 80 MHz grade
+
+Figures are from run 016, the grade's first build, a dev run in main's
+build folder: `signoff run signoff/rxeq_80.toml` on its final database
+gave 31 checks passed and only the record failing, since runs/signoff.csv
+had no row for the grade yet, and every project check of `LEVEL=rxeq_80`
+passed (run record "Run 016: the 80 MHz speed grade's first build"). Every
+target of the first table is judged there again at 12.5 ns.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function, pin for pin | release 1.2's | the bench's 12 runs at 12.5 ns (16 of 16 items), the synthesized and final netlists (24 of 24); release 1.2's RTL and the grade's equal at every port in every cycle of the 12 runs | run 016, sign-off, compare-rtl |
+| Planted faults on the grade's sources | each fails the bench | late error and coefficient reference, 2 of 2 | run 016, sign-off |
+| Abstract pins against release 1.1's | same names, layers and positions | 171 pins, 297 rectangles, no difference | run 016, compare-pins |
+| Setup at ss, tt and ff, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.248 ns func at ss (cmd_coef_addr[1] to sequencer.hold_pos[0]; +1.268 tt, +1.570 ff); outputs +0.305 ns (scan_out[1]); shift +8.254 ns at 40 ns | run 016, sign-off |
+| Hold at ss, tt and ff | slack >= 0 | +0.090 ns ss, +0.043 ns tt, +0.033 ns ff; outputs +0.231 ns at ff | run 016, sign-off |
+| Port budgets at 12.5 ns | slack >= 0 | decisions +4.151 ns, AXI +4.722 ns, scan +0.305 ns, AFE +10.814 ns at ss | run 016, path classes on sign-off's parasitics |
+| core_clk insertion and skew at unscheduled flops | 3.5 ns and 0.7 ns at ss and ff | 3.132 and 0.602 ns at ss, 1.157 and 0.233 ns at ff, over 7,729 registers | run 016, clock check |
+| Scheduled offsets, schedule table, capture order | within 2.0 ns; every row; met | worst +0.524 ns at ss (coef1), every row within tolerance, capture order met | run 016, clock check |
+| Trunk and taps at the tree stage's trial route | 0.36 pF; no tap across a macro | 336.5 fF; none | run 016, tree stage |
+| Clock-pin slew at typical | 150 ps | 98.6 ps, 0 of 8,576 pins over | run 016, sign-off |
+| Hold-buffer area | under 8% | 0.12% (100 cells, 875.8 um2) | run 016, hold-share check |
+| Starting utilization over the L | 45% (the base's outline) | 45.02% at floorplan, 45.41% after placement; outline 6,673,025 um2 | run 016, floorplan check |
+| SRAM input transitions | 0.15 ns at ss, tt and ff | 0 over; worst 0.124 ns at ss (lane[0] history RAM din0[1]) | run 016, SRAM transition check |
+| Slew, capacitance, antennas, DRC, LVS | none over, clean | 0 over at every corner, 0 antenna nets, DRC 0 (density not in sign-off), LVS clean | run 016, sign-off |
+| Static IR drop | 3% per rail | 0.47% on the worse rail | run 016, sign-off |
+| Register match against the RTL | match | passes (7 of 7); 7,201 of 8,270 registers' next states proved, 1,069 of 25,317 points on 64 random runs of 20,000 cycles | run 016, sign-off |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 19 of 20 (release 1.2's three survivors); 100% of lines, 99.57% of branches | run 016, sign-off |
+| Scan shift, four-state, views | every chain; pass; no problem | 9 chains, 8,576 flops; pass; 0 problems | run 016, project checks |
+| Power at the workload | (reported) | 146.9 mW at tt, SRAMs at 6.4 mW each | run 016, sign-off |
+| Cell area | (reported) | 710,483 um2 (release 1.2: 712,731 um2) | run 016, sign-off |
+
 ## Closed and open
+
+Open for release 1.3: the release run. The 80 MHz grade was built and
+signed off in run 016 as a dev run (run record "Run 016: the 80 MHz speed
+grade's first build"); one `make signoff SIGNOFF_FLAGS=--record` that builds
+all three levels at one commit from an empty build folder, beside each other
+as the Makefile's lanes plan it, has not run.
+
+Weaknesses of release 1.3, listed and not mended:
+
+- The bench is locked for the grade, and two of its gaps stay open (design
+  review, case G4). The line-locked run (test=freeze) clocks afe_clk at
+  117.19 ns at 12.5 ns, so eight afe_clk periods are 75 core cycles as at 75
+  MHz, and FREEZE writes are never aimed at frame cycles 75 to 79, which
+  exist only at 80 MHz with afe_clk at 125 ns. The AXI run's CTRL.INIT sweep
+  is fixed to a 75-cycle frame.
+- `make LEVEL=rxeq_80 compare-rtl` compares release 1.2's RTL and the
+  grade's on the twelve runs of the grade's design JSON, not on the 66 ms
+  restarts run. A one-cycle delay of the error broadcast moves no port in
+  any run, and the comparison fails on it only because the lanes'
+  adaptation-latency assertion stops the runs. A register added inside a
+  lane behind that assertion (tests/compare/late_error_capture.patch)
+  passes both the comparison and the bench. The grade carries no RTL patch,
+  so the comparison now sees two equal trees.
+- The comparison uses the Verilator that PATH gives (sign-off's 5.046 here).
+  With Debian's 5.032 first on PATH, 7 of the 12 runs change length.
 
 Closed in run 015 (run record "Run 015: release 1.2 from an empty build
 folder"): release 1.2's run. One `make signoff SIGNOFF_FLAGS=--record` at
