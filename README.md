@@ -288,14 +288,18 @@ The test command is
 
     make ci
 
-It runs three parts side by side: the model's self-check, the four-state
+It runs four parts side by side: the model's self-check, the four-state
 check and `signoff run --only lock,design,bench,coverage,mutants` of the
 base; the same sign-off groups and the four-state check of the ECO level on
-the patched sources; and the flow through detailed placement
+the patched sources; the speed grade's lock, design and bench on its
+sources, its synthesis and `signoff run --early` on that netlist; and the
+flow through detailed placement
 (which fails on an unconstrained endpoint, an SDC name that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database; the ECO part also
-synthesizes the patched RTL and runs `signoff run --early` on that netlist. A
+synthesizes the patched RTL and runs `signoff run --early` on that netlist.
+With the grade's part, a clean-clone run of `.ci/run` at af24a13 passed in
+16.8 min while two detailed routing runs shared the machine (run 016). A
 clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
 11.5 min on this machine while the ECO level's release run shared it (run
 015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
@@ -360,6 +364,27 @@ to the base's placement, pins and outline. In run 014 the ECO level took
 sign-off's equivalence on it, 36 s for legalization and repair, 9 to 14 min
 for routing (with other runs beside it), and about 15 min for the final
 timing, GDS and views; its sign-off run took 36 min, of which KLayout's DRC took 16.
+
+From release 1.3 on, `make signoff` runs three lanes: the speed grade's
+build from its first stage beside the base's, and the ECO level's once the
+base's final database is built. Each lane builds its level and its views,
+then runs its sign-off beside its side checks, and the clock and SRAM
+checks after it. Every tool session and sign-off run holds as many tokens
+of a 15-thread pool as it runs threads (scripts/lease.sh), so at most 15
+threads are busy while no stage's thread count changes. The three lanes
+together have not yet run (section Closed and open).
+
+`make LEVEL=rxeq_80` builds the 80 MHz grade alone into build/rxeq_80 from
+its own sources (`make grade-sources`: the base's RTL and bench with the
+ECO's patches and any of `grade/`), on 4 threads to placement and 6 from
+the tree on. With `LEVEL=rxeq_80` every other target works on the grade,
+and it adds two checks: `compare-pins` (its abstract against release 1.1's)
+and `compare-rtl` (release 1.2's RTL and the grade's on every bench run,
+every port in every cycle). In run 016 its stages took 7.5 min to the end of
+placement, 20.7 min for the tree stage, 5.8 min for global routing, 63 min
+for detailed routing, 33 min for the repair stage, 17 for the electrical
+stage, 15 for the hold ECO, 2.5 for the final stage and GDS, 13 for the
+views and 34 for its sign-off.
 
 `make eco` (or `make LEVEL=eco eco-level`) builds the ECO level alone into
 build/rxeq_eco from the base's final database: the patched sources
@@ -440,10 +465,11 @@ ss (4.189 ns and 1.219 ns), so it was not signed off.
 | tb/ | self-checking testbench |
 | model/ | bit-exact reference model, case generator, model runs |
 | tests/cases/ | generated test cases |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the func and shift modes, and the 80 MHz grade's (rxeq_80_*) |
 | flow/, Makefile | synthesis, scan, floorplan, power grid, placement, clock tree, routing, repair, ECO, finishing and view scripts |
 | scripts/ | project checks and table generators |
 | eco/ | the functional ECO of release 1.2: RTL, bench and four-state bench patches, the ECO's design description |
-| views/ | generated hand-off abstract, timing models and SDC; release 1.2's in views/eco |
+| grade/ | the 80 MHz speed grade's design description (and any RTL patch of its own) |
+| views/ | generated hand-off abstract, timing models and SDC; release 1.2's in views/eco, the 80 MHz grade's in views/rxeq_80 |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | run table and run records |
