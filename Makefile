@@ -524,6 +524,12 @@ GRADE_SOURCES := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
 $(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
 
+# Release 1.2's sources once more, in the grade's folder, for the port
+# comparison. The ECO level's copy is not used, since make signoff may be
+# making it in the ECO's lane at the same time.
+GRADE_REFERENCE := $(GRADE_BUILD)/reference
+$(eval $(call patched_sources,$(GRADE_REFERENCE),$(GRADE_BUILD)/reference_keys,$(ECO_PATCHES)))
+
 .PHONY: grade-sources compare-pins compare-rtl
 grade-sources: $(GRADE_SOURCES)/patched
 
@@ -535,8 +541,8 @@ compare-pins: $(GRADE_BUILD)/views/rxeq.lef
 
 # Release 1.2's RTL and the grade's, side by side on every bench run, with
 # every port compared in every cycle.
-compare-rtl: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
-	$(call leased,4)$(PYTHON) scripts/compare_rtl.py --reference $(ECO_SOURCES) --candidate $(GRADE_SOURCES) --design grade/design.json \
+compare-rtl: $(GRADE_REFERENCE)/patched $(GRADE_SOURCES)/patched
+	$(call leased,4)$(PYTHON) scripts/compare_rtl.py --reference $(GRADE_REFERENCE) --candidate $(GRADE_SOURCES) --design grade/design.json \
 	  --work build/checks/rxeq_80/compare_rtl
 
 ifeq ($(LEVEL),rxeq_80)

@@ -57,3 +57,7 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,6_final,func,0.606,0.000,0.052,,0,712731,"ECO level (dev, in a clone at 182c035): 29 of 30 checks passed, goal nets_rerouted 100 against 99 failed and the bound was then derived as 100; clock check 3.288/0.577 ns ss, 1.227/0.229 ns ff PASS; every ECO project check passed"
 015,6_final,func,0.606,0.000,0.052,,0,712466,"release 1.2 run: make signoff SIGNOFF_FLAGS=--record at 88083f9 from an empty build folder, base: SIGNOFF PASS (31 checks), every project check passing; final database equals run 013's (md5 53e8115bc401db97b45e55c2c3e16ab5)"
 015,eco 6_final,func,0.606,0.000,0.052,,0,712731,"release 1.2 run, ECO level: SIGNOFF PASS (31 checks, lock and frozen included), every ECO project check passing; final database equals run 014's (md5 cdf0eb233f81f4bf5036ec4794622163)"
+016,3_place,func,0.539,0.000,-0.198,,,,"80 MHz speed grade (rxeq_80), first placement at 12.5 ns with ideal clocks: every path class positive, worst scan_out[2]"
+016,4_cts,func,0.138,0.000,0.050,,,691336,"grade tree stage: first try stopped by the trunk limit (387.4 fF over 360 on the trial route); with the first split above the clock pin 336.5 fF, latest 3.021 ns at global routing, no tap across a macro"
+016,5_1_grt,func,0.234,0.000,,0,,704413,"grade global routing: no overflow; clock check 3.019/0.479 ns ss, 1.210/0.244 ns ff PASS"
+016,6_final,func,0.248,0.000,0.033,,0,710483,"grade sign-off on its final database: 31 passed, record failed for want of the grade's rows; every LEVEL=rxeq_80 project check passing; clock check 3.132/0.602 ns ss, 1.157/0.233 ns ff"
