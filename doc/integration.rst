@@ -118,7 +118,7 @@ release 1.1's but for the first split of the core_clk tree, which stands
 straight above the clock pin (specification, section "Speed grade: 80 MHz").
 Every core_clk register's clock passes the same six stages, and the skew
 schedule's offsets are within +0.524 ns at ss (coef1) and +0.234 ns at ff.
-Power at the workload is 146.9 mW at tt with each SRAM taken at 6.4 mW, and
+Power at the workload is 147.1 mW at tt with each SRAM taken at 6.4 mW, and
 the static drop is 0.47% on the worse rail with the feed points of the
 section Power.
 

@@ -272,7 +272,7 @@ The grade against the 75 MHz block
      - 88,908, 710,483 um2
    * - power at tt, static drop
      - 140.2 mW, 0.45%
-     - 146.9 mW, 0.47%
+     - 147.1 mW, 0.47%
 
 Stage times
 -----------
@@ -284,6 +284,24 @@ synthesis 2.1 min, floorplan 0.3, global placement 2.3, placement 2.8, tree
 of it the router's first pass, the rest three antenna rounds), repair 33,
 electrical 17, setup 1, hold ECO 15, final 2.2, GDS 0.3, views 13, and
 sign-off 34 beside the side checks.
+
+Record
+------
+
+``signoff run signoff/rxeq_80.toml --record`` on the same final database,
+with the SRAMs at 6.4 mW, gave SIGNOFF PASS and wrote the grade's 14 rows to
+runs/signoff.csv, leaving the base's and the ECO level's rows as they were
+(34 min, beside the lease test below and a CI rehearsal):
+
+.. code-block:: text
+
+   SIGNOFF PASS rxeq_80: 31 passed; not applicable: frozen, levels, record
+   figures: ... power_mw=147.09 period_ns=12.5 setup_slack_ns=0.24831 hold_slack_ns=0.032911 ...
+   drop/VPWR 0.47211 % (at most 3), 8.5 mV at clock_first_1166 (1269.6, 1003.68)
+
+The grade's side checks ran once more with the thread pool of make signoff
+(``make LEVEL=rxeq_80 side-checks`` with LEASE set, 15 tokens): every check
+took its tokens and passed again in 17.5 min.
 
 What failed or went unchecked
 -----------------------------

@@ -60,4 +60,4 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,3_place,func,0.539,0.000,-0.198,,,,"80 MHz speed grade (rxeq_80), first placement at 12.5 ns with ideal clocks: every path class positive, worst scan_out[2]"
 016,4_cts,func,0.138,0.000,0.050,,,691336,"grade tree stage: first try stopped by the trunk limit (387.4 fF over 360 on the trial route); with the first split above the clock pin 336.5 fF, latest 3.021 ns at global routing, no tap across a macro"
 016,5_1_grt,func,0.234,0.000,,0,,704413,"grade global routing: no overflow; clock check 3.019/0.479 ns ss, 1.210/0.244 ns ff PASS"
-016,6_final,func,0.248,0.000,0.033,,0,710483,"grade sign-off on its final database: 31 passed, record failed for want of the grade's rows; every LEVEL=rxeq_80 project check passing; clock check 3.132/0.602 ns ss, 1.157/0.233 ns ff"
+016,6_final,func,0.248,0.000,0.033,,0,710483,"grade sign-off on its final database: SIGNOFF PASS (31 checks) with --record, after a first run that failed only its record for want of the grade's rows; every LEVEL=rxeq_80 project check passing; clock check 3.132/0.602 ns ss, 1.157/0.233 ns ff; 147.09 mW"

@@ -105,11 +105,11 @@ it was first built (run record "Run 014: the AXI response ECO on release
 ### Release 1.3, the 80 MHz grade
 
 Figures are from run 016, the grade's first build, a dev run in main's
-build folder: `signoff run signoff/rxeq_80.toml` on its final database
-gave 31 checks passed and only the record failing, since runs/signoff.csv
-had no row for the grade yet, and every project check of `LEVEL=rxeq_80`
-passed (run record "Run 016: the 80 MHz speed grade's first build"). Every
-target of the first table is judged there again at 12.5 ns.
+build folder: `signoff run signoff/rxeq_80.toml --record` on its final
+database gave SIGNOFF PASS (31 checks, lock included; the record written,
+not compared), and every project check of `LEVEL=rxeq_80` passed (run
+record "Run 016: the 80 MHz speed grade's first build"). Every target of
+the first table is judged there again at 12.5 ns.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,7 +131,7 @@ target of the first table is judged there again at 12.5 ns.
 | Register match against the RTL | match | passes (7 of 7); 7,201 of 8,270 registers' next states proved, 1,069 of 25,317 points on 64 random runs of 20,000 cycles | run 016, sign-off |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 19 of 20 (release 1.2's three survivors); 100% of lines, 99.57% of branches | run 016, sign-off |
 | Scan shift, four-state, views | every chain; pass; no problem | 9 chains, 8,576 flops; pass; 0 problems | run 016, project checks |
-| Power at the workload | (reported) | 146.9 mW at tt, SRAMs at 6.4 mW each | run 016, sign-off |
+| Power at the workload | (reported) | 147.1 mW at tt, SRAMs at 6.4 mW each | run 016, sign-off |
 | Cell area | (reported) | 710,483 um2 (release 1.2: 712,731 um2) | run 016, sign-off |
 
 ## Closed and open
@@ -298,8 +298,9 @@ flow through detailed placement
 an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database; the ECO part also
 synthesizes the patched RTL and runs `signoff run --early` on that netlist.
-With the grade's part, a clean-clone run of `.ci/run` at af24a13 passed in
-16.8 min while two detailed routing runs shared the machine (run 016). A
+With the grade's part, clean-clone runs of `.ci/run` passed at af24a13 in
+16.8 min while two detailed routing runs shared the machine, and at 1e6994c
+in 11.9 min beside a sign-off run (run 016). A
 clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
 11.5 min on this machine while the ECO level's release run shared it (run
 015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
