@@ -299,8 +299,8 @@ an illegal macro or an unconnected supply), the floorplan and scan check
 script, and `signoff run --early` on the placed database; the ECO part also
 synthesizes the patched RTL and runs `signoff run --early` on that netlist.
 With the grade's part, clean-clone runs of `.ci/run` passed at af24a13 in
-16.8 min while two detailed routing runs shared the machine, and at 1e6994c
-in 11.9 min beside a sign-off run (run 016). A
+16.8 min while two detailed routing runs shared the machine, at 1e6994c
+in 11.9 min beside a sign-off run, and at 6a57c00 in 9.1 min (run 016). A
 clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
 11.5 min on this machine while the ECO level's release run shared it (run
 015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
