@@ -9,6 +9,8 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from checklib import CheckError, fail
+
 TOP = "rxeq"
 MODES = ["func", "shift"]
 CORNERS = ["ss", "ff", "tt"]
@@ -30,14 +32,6 @@ GRID_UM = 0.0005
 # strap end within reach, one met5 spacing around the strap and onto it.
 MET5_SPACING_UM = 1.6
 FEED_REACH_UM = 12.0
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
 
 
 def run_session(arguments, work, name, environment):

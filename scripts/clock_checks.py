@@ -4,11 +4,11 @@ import csv
 import os
 import shutil
 import statistics
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, need_file, openroad, remove_old
+
 TREE_CLOCKS = {"core_clk", "axi_clk"}
 CLOCKS = TREE_CLOCKS | {"afe_clk"}
 ORDER_MARGIN = 0.050
@@ -30,19 +30,6 @@ CAPTURES = "capture registers"
 
 # repair_timing names its hold buffers hold<N>, after the tree and in the ECO.
 HOLD_NAMES = r"^hold[0-9]+$"
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
-def need_file(path, what):
-    if not Path(path).is_file():
-        fail(f"{what} {path} not found")
 
 
 def read_schedule(path):
@@ -116,18 +103,8 @@ def run_corner(corner, spef, args):
         "CLOCK_TABLE": str(table),
         "CLOCK_HOLD_NAMES": HOLD_NAMES,
     }
-    command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), "scripts/clock_arrivals.tcl"]
     print(f"clock_checks: {corner} corner, log {log}", flush=True)
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"{corner}: openroad timed out after {args.timeout} s (log {log})")
-    lines = log.read_text(errors="replace").splitlines()
-    errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
-    if result.returncode != 0 or errors:
-        fail(f"{corner}: openroad exit code {result.returncode} (log {log})\n  " + "\n  ".join((errors or lines)[-10:]))
+    lines = openroad("scripts/clock_arrivals.tcl", env, log, args.timeout, args.threads, f"{corner}: openroad")
 
     # A SPEF that names pins the database lacks leaves parasitics out, and the
     # reader only warns.
@@ -437,12 +414,8 @@ def main():
     os.chdir(ROOT)
 
     try:
-        # A table left from an earlier run must never pass for this one's.
         if args.table:
-            try:
-                args.table.unlink(missing_ok=True)
-            except OSError as error:
-                fail(f"cannot remove the old table: {error}")
+            remove_old(args.table)
 
         if not shutil.which("openroad"):
             fail("openroad not found on PATH")

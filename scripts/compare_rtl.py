@@ -9,7 +9,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, run
+
 PDK = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref"
 SRAM = PDK / "sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 GATE_CELL = ROOT / "tests/compare/clock_gate_cell.sv"
@@ -24,29 +25,6 @@ VERILATOR_FLAGS = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UN
                    "--x-assign", "unique", "--output-groups", "4", "--output-split-cfuncs", "1000"]
 LIMITS = ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000"]
 SEED = "+verilator+seed+1"
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
-def run(command, log, timeout, what, cwd=ROOT):
-    start = time.time()
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-    except FileNotFoundError:
-        fail(f"{what}: {command[0]} not found")
-    except subprocess.TimeoutExpired:
-        fail(f"{what}: timed out after {timeout} s (log {log})")
-    if result.returncode != 0:
-        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        fail(f"{what}: exit code {result.returncode} (log {log})\n  " + "\n  ".join(tail))
-    return time.time() - start
 
 
 # SOURCES

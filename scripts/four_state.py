@@ -3,41 +3,18 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, run
+
 PDK = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref"
 CELLS = PDK / "sky130_fd_sc_hd/verilog"
 SRAM = PDK / "sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 BENCH = ROOT / "tests/four_state/rxeq_four_state_tb.sv"
 OUTPUTS = ["dec_valid", "dec_pair", "dec_data", "axi_clk_out", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
            "s_axi_bresp", "s_axi_arready", "s_axi_rvalid", "s_axi_rresp", "scan_out"]
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
-def run(command, log, timeout, what):
-    start = time.time()
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-    except FileNotFoundError:
-        fail(f"{what}: {command[0]} not found")
-    except subprocess.TimeoutExpired:
-        fail(f"{what}: timed out after {timeout} s (log {log})")
-    if result.returncode != 0:
-        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        fail(f"{what}: exit code {result.returncode} (log {log})\n  " + "\n  ".join(tail))
-    return time.time() - start
 
 
 # The kit's model declares its memory after the blocks that print it, which

@@ -4,22 +4,14 @@ import csv
 import os
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, openroad, remove_old
+
 
 # repair_timing names its hold buffers hold<N>, after the tree and in the ECO.
 HOLD_NAMES = r"^hold[0-9]+$"
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
 
 
 # Standard cells by function, for the report only
@@ -54,17 +46,7 @@ def measure(args):
     log = args.work / "hold_share.log"
     table.unlink(missing_ok=True)
     env = os.environ | {"HOLD_DATABASE": str(args.database), "HOLD_TABLE": str(table), "HOLD_NAMES": HOLD_NAMES}
-    command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/hold_share.tcl"]
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"openroad timed out after {args.timeout} s (log {log})")
-    lines = log.read_text(errors="replace").splitlines()
-    errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
-    if result.returncode != 0 or errors:
-        fail(f"openroad exit code {result.returncode} (log {log})\n  " + "\n  ".join((errors or lines)[-10:]))
+    openroad("scripts/hold_share.tcl", env, log, args.timeout)
     if not table.is_file():
         fail(f"openroad wrote no {table}")
 
@@ -118,12 +100,8 @@ def main():
     os.chdir(ROOT)
 
     try:
-        # A table left from an earlier run must never pass for this one's.
         if args.table:
-            try:
-                args.table.unlink(missing_ok=True)
-            except OSError as error:
-                fail(f"cannot remove the old table: {error}")
+            remove_old(args.table)
         if not shutil.which("openroad"):
             fail("openroad not found on PATH")
         for path in (args.database, Path("scripts/hold_share.tcl")):

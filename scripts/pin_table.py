@@ -4,12 +4,12 @@ import csv
 import os
 import re
 import shutil
-import subprocess
 import sys
 import textwrap
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, openroad
+
 COLUMNS = ["record", "name", "direction", "use", "layer", "x_min", "y_min", "x_max", "y_max"]
 BEGIN = ".. pin table begin"
 END = ".. pin table end"
@@ -17,30 +17,12 @@ TOUCH = 0.005
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 
 
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
 def read_pins(args):
     table = args.work / "pins.csv"
     log = args.work / "pins.log"
     table.unlink(missing_ok=True)
     env = os.environ | {"PINS_DATABASE": str(args.database), "PINS_TABLE": str(table)}
-    command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/pin_table.tcl"]
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"openroad timed out after {args.timeout} s (log {log})")
-    lines = log.read_text(errors="replace").splitlines()
-    errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
-    if result.returncode != 0 or errors:
-        fail(f"openroad exit code {result.returncode} (log {log})\n  " + "\n  ".join((errors or lines)[-10:]))
+    openroad("scripts/pin_table.tcl", env, log, args.timeout)
     if not table.is_file():
         fail(f"openroad wrote no {table}")
 

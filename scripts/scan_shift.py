@@ -8,7 +8,8 @@ import threading
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, run
+
 CELLS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 BENCH = ROOT / "tests/scan/rxeq_scan_tb.sv"
 SRAM_STUB = ROOT / "tests/scan/sram_stub.v"
@@ -18,29 +19,6 @@ AFE_CHAIN = 8
 SCAN_FLOP = re.compile(r"__se?df[a-z]*_\d+$")
 STORAGE = re.compile(r"__(s?e?df[a-z]*|dl[xr][a-z]*)_\d+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxzXZ_]+|\d+|\S")
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
-def run(command, log, timeout, what):
-    start = time.time()
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-    except FileNotFoundError:
-        fail(f"{what}: {command[0]} not found")
-    except subprocess.TimeoutExpired:
-        fail(f"{what}: timed out after {timeout} s (log {log})")
-    if result.returncode != 0:
-        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        fail(f"{what}: exit code {result.returncode} (log {log})\n  " + "\n  ".join(tail))
-    return time.time() - start
 
 
 # The simulator's lines are copied to the log as they come, so that the time

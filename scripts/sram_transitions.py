@@ -4,11 +4,11 @@ import csv
 import os
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from checklib import ROOT, CheckError, fail, need_file, openroad, remove_old
+
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 CLASSES = {"addr0": "address", "addr1": "address", "wmask0": "mask", "din0": "data", "csb0": "enable",
            "csb1": "enable", "web0": "enable"}
@@ -18,19 +18,6 @@ ORDER = ["address", "mask", "data", "enable"]
 CLOCK_PINS = {"clk0", "clk1"}
 COLUMNS = ["record", "pin", "name", "net", "driver", "master", "distance", "transition", "driver_transition", "count"]
 SRAM_LIBERTY = "sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
-
-
-class CheckError(Exception):
-    pass
-
-
-def fail(message):
-    raise CheckError(message)
-
-
-def need_file(path, what):
-    if not Path(path).is_file():
-        fail(f"{what} {path} not found")
 
 
 def pin_class(name):
@@ -54,18 +41,8 @@ def run_corner(corner, spef, args):
         "SRAM_LIBERTY": str(args.liberty),
         "SRAM_TABLE": str(table),
     }
-    command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), "scripts/sram_transitions.tcl"]
     print(f"sram_transitions: {corner}, log {log}", flush=True)
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"{corner}: openroad timed out after {args.timeout} s (log {log})")
-    lines = log.read_text(errors="replace").splitlines()
-    errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
-    if result.returncode != 0 or errors:
-        fail(f"{corner}: openroad exit code {result.returncode} (log {log})\n  " + "\n  ".join((errors or lines)[-10:]))
+    openroad("scripts/sram_transitions.tcl", env, log, args.timeout, args.threads, f"{corner}: openroad")
     return read_table(table, corner)
 
 
@@ -229,12 +206,8 @@ def main():
     os.chdir(ROOT)
 
     try:
-        # A table left from an earlier run must never pass for this one's.
         if args.table:
-            try:
-                args.table.unlink(missing_ok=True)
-            except OSError as error:
-                fail(f"cannot remove the old table: {error}")
+            remove_old(args.table)
         if args.max_transition <= 0.0:
             fail(f"--max-transition {args.max_transition} is not a transition")
         if not shutil.which("openroad"):
