@@ -267,12 +267,15 @@ table gives each case, its severity, the fix and what covers it. Bench runs are 
      - The grade's configuration keeps the base's planted faults (late
        error, coefficient reference) on its own sources. A project script
        runs release 1.2's RTL and the grade's side by side on every bench
-       run and compares every port in every cycle.
+       run and compares every port in every cycle, and with them each
+       lane's error and decision registers and coefficient write port,
+       where the nine-cycle adaptation delay is fixed.
      - sign-off's faults check on rxeq_80; ``make LEVEL=rxeq_80
-       compare-rtl``, which fails on a decision port delayed by one cycle
-       and on an error broadcast delayed by one cycle (through the lanes'
-       adaptation-latency assertion). A register added inside a lane behind
-       that assertion passes both, and is listed in the README.
+       compare-rtl``, which fails on a decision port delayed by one cycle,
+       on an error broadcast delayed by one cycle (through the lanes'
+       adaptation-latency assertion) and on a register added inside a lane
+       behind that assertion (at the lanes' error registers; the bench
+       passes it).
    * - G2
      - A tighter load rule for the grade's trunk conflicts with the tree
        script that the base shares. Changing the shared limits rebuilds

@@ -993,8 +993,10 @@ naming the path and its slack, that may retime registers or restructure
 logic within the present stages and must not move any cycle at the ports,
 the 72-cycle frame or the 9-cycle adaptation delay. ``make LEVEL=rxeq_80
 compare-rtl`` runs release 1.2's RTL and the grade's on every bench run and
-compares every port in every cycle, and the grade's sign-off keeps the
-base's planted faults on the grade's sources.
+compares every port in every cycle, and with them each lane's error and
+decision registers and its coefficient RAM's write port, the points at which
+the adaptation delay is fixed; the grade's sign-off keeps the base's planted
+faults on the grade's sources.
 
 The budgets at 12.5 ns follow from the base's. The port budgets stay in ns,
 so the time left inside the block shrinks by the period's 0.833 ns.

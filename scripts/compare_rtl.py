@@ -110,9 +110,32 @@ def read_ports(label, rtl, models, work):
     return ports
 
 
-def trace_module(ports, path):
+# LANE POINTS
+# Inside the lanes, the points where the specification fixes the nine-cycle
+# adaptation delay: each lane's error and decision registers, which take a
+# pass's error nine edges after its last coefficient read and which the
+# update reads, and the coefficient RAM's write port, through which the
+# update writes. An RTL change keeps them cycle for cycle, as it keeps the
+# ports. A change that renames one fails to build here, and this list is
+# then changed with its reason.
+LANE_POINTS = [(f"error_re[{p}]", "15:0") for p in range(4)] + [(f"error_im[{p}]", "15:0") for p in range(4)] + \
+    [(f"decision[{p}][0]", "7:0") for p in range(4)] + \
+    [("coef_csb0", "0:0"), ("coef_web0", "0:0"), ("coef_wmask0", "3:0"), ("coef_addr0", "7:0"), ("coef_din0", "31:0")]
+
+
+def lane_points(lanes):
+    points = []
+    for lane in range(lanes):
+        for signal, bits in LANE_POINTS:
+            name = f"lane{lane}_" + signal.replace("][", "_").replace("[", "").replace("]", "")
+            points.append((name, "lane point", bits, f"lane[{lane}].mac.{signal}"))
+    return points
+
+
+def trace_module(ports, points, path):
+    signals = ports + [(name, direction, bits) for name, direction, bits, _ in points]
     lines = ["`timescale 1ps/1ps", "module compare_trace ("]
-    lines.append(",\n".join(f"  input wire [{bits}] {name}" for name, _, bits in ports))
+    lines.append(",\n".join(f"  input wire [{bits}] {name}" for name, _, bits in signals))
     lines += [");", "", "  integer trace_file = 0;", "  bit     started = 1'b0;", "  string  trace_path;", "",
               f"  always @({CLOCK}) begin",
               "    if (!started) begin",
@@ -120,13 +143,13 @@ def trace_module(ports, path):
               '      if (!$value$plusargs("compare_trace=%s", trace_path)) $fatal(1, "no +compare_trace= file");',
               '      trace_file = $fopen(trace_path, "w");',
               '      if (trace_file == 0) $fatal(1, "cannot write %s", trace_path);']
-    lines += [f'      $fwrite(trace_file, "%0d {name} %h\\n", $time, {name});' for name, _, _ in ports]
+    lines += [f'      $fwrite(trace_file, "%0d {name} %h\\n", $time, {name});' for name, _, _ in signals]
     lines += ["    end else begin",
               f'      $fwrite(trace_file, "%0d {CLOCK} %h\\n", $time, {CLOCK});',
               "    end",
               "    $fflush(trace_file);",
               "  end", ""]
-    for name, _, _ in ports:
+    for name, _, _ in signals:
         if name != CLOCK:
             lines.append(f'  always @({name}) if (started) $fwrite(trace_file, "%0d {name} %h\\n", $time, {name});')
     lines += ["", "  final begin",
@@ -135,7 +158,8 @@ def trace_module(ports, path):
               "      $fclose(trace_file);",
               "    end",
               "  end", "", "endmodule", ""]
-    connections = ", ".join(f".{name}({name})" for name, _, _ in ports)
+    connections = ", ".join([f".{name}({name})" for name, _, _ in ports] +
+                            [f".{name}({expression})" for name, _, _, expression in points])
     lines.append(f"bind {TOP} compare_trace compare_trace ({connections});")
     path.write_text("\n".join(lines) + "\n")
 
@@ -299,8 +323,9 @@ def compare(traces, ports, period_ps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare every port of rxeq in every core_clk cycle between two "
-                                                 "RTL source trees on every bench run.")
+    parser = argparse.ArgumentParser(description="Compare every port of rxeq and the lanes' adaptation points in "
+                                                 "every core_clk cycle between two RTL source trees on every bench "
+                                                 "run.")
     parser.add_argument("--reference", type=Path, default=Path("build/rxeq_eco/src"), help="reference tree")
     parser.add_argument("--candidate", type=Path, default=Path("build/rxeq_80/src"), help="candidate tree")
     parser.add_argument("--design", type=Path, default=Path("grade/design.json"), help="design JSON for runs and files")
@@ -309,6 +334,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], metavar="NAME", help="only this +test= run")
     parser.add_argument("--work", type=Path, default=Path("build/checks/compare_rtl"), help="scratch folder")
     parser.add_argument("--timeout", type=int, help="time-out of one run in seconds (default: 5 x the JSON's)")
+    parser.add_argument("--lanes", type=int, default=4, help="MAC lanes whose points are traced (the LANES parameter)")
     args = parser.parse_args()
 
     started = time.time()
@@ -371,9 +397,12 @@ def main():
         fail(f"the ports of {TOP} differ: reference only {only_reference}, candidate only {only_candidate}")
     ports = ports["reference"]
     outputs = [name for name, direction, _ in ports if direction == "output"]
+    points = lane_points(args.lanes)
     trace = work / "compare_trace.sv"
-    trace_module(ports, trace)
-    print(f"compare_rtl: {len(ports)} ports of {TOP} traced, {len(outputs)} of them outputs ({', '.join(outputs)})")
+    trace_module(ports, points, trace)
+    print(f"compare_rtl: {len(ports)} ports of {TOP} traced, {len(outputs)} of them outputs ({', '.join(outputs)}), "
+          f"and {len(points)} lane points ({len(LANE_POINTS)} in each of {args.lanes} lanes)")
+    signals = ports + [(name, direction, bits) for name, direction, bits, _ in points]
 
     # Builds
     with ThreadPoolExecutor(max_workers=2) as pool:
@@ -396,21 +425,22 @@ def main():
     for plusarg in plusargs:
         name = run_name(plusarg)
         reference, candidate = results[("reference", plusarg)], results[("candidate", plusarg)]
-        outcome = compare([reference["trace"], candidate["trace"]], ports, round(period * 1000))
+        outcome = compare([reference["trace"], candidate["trace"]], signals, round(period * 1000))
         problems = [outcome["error"]] if outcome["error"] else []
         for label, record in (("reference", reference), ("candidate", candidate)):
             if record["problems"]:
                 problems.append(f"{label} run: {', '.join(record['problems'])}, log {record['log']}")
-        rows.append((name, outcome["cycles"], len(ports), outcome["between"],
+        rows.append((name, outcome["cycles"], len(signals), outcome["between"],
                      max(reference["seconds"], candidate["seconds"]), "FAIL" if problems else "PASS"))
         failures += [f"run {name}: {problem}" for problem in problems]
 
-    print(f"{'run':12s} {'cycles':>9s} {'ports':>6s} {'off-edge':>9s} {'seconds':>8s}  result")
+    print(f"{'run':12s} {'cycles':>9s} {'traced':>6s} {'off-edge':>9s} {'seconds':>8s}  result")
     for name, cycles, count, between, seconds, result in rows:
         print(f"{name:12s} {cycles:9d} {count:6d} {between:9d} {seconds:8.1f}  {result}")
     if failures:
         fail(f"{len(failures)} problems\n  " + "\n  ".join(failures))
-    print(f"compare_rtl: PASS, {len(rows)} runs, every port equal in every cycle, {time.time() - started:.0f} s")
+    print(f"compare_rtl: PASS, {len(rows)} runs, every port and lane point equal in every cycle, "
+          f"{time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":

@@ -156,8 +156,12 @@ Weaknesses of release 1.3, listed and not mended:
   any run, and the comparison fails on it only because the lanes'
   adaptation-latency assertion stops the runs. A register added inside a
   lane behind that assertion (tests/compare/late_error_capture.patch)
-  passes both the comparison and the bench. The grade carries no RTL patch,
-  so the comparison now sees two equal trees.
+  passes the bench; the comparison, which now traces each lane's error and
+  decision registers and coefficient write port beside the ports, fails on
+  it at lane 0's error register (commit after release 1.3's; before, it
+  passed the comparison too). Those 68 lane points are named in the
+  script, so an RTL change that renames one must change the list. The grade
+  carries no RTL patch, so the comparison sees two equal trees.
 - The comparison uses the Verilator that PATH gives (sign-off's 5.046 here).
   With Debian's 5.032 first on PATH, 7 of the 12 runs change length.
 
@@ -381,7 +385,8 @@ ECO's patches and any of `grade/`), on 4 threads to placement and 6 from
 the tree on. With `LEVEL=rxeq_80` every other target works on the grade,
 and it adds two checks: `compare-pins` (its abstract against release 1.1's)
 and `compare-rtl` (release 1.2's RTL and the grade's on every bench run,
-every port in every cycle). In run 016 its stages took 7.5 min to the end of
+every port and each lane's error and decision registers and coefficient
+write port in every cycle). In run 016 its stages took 7.5 min to the end of
 placement, 20.7 min for the tree stage, 5.8 min for global routing, 63 min
 for detailed routing, 33 min for the repair stage, 17 for the electrical
 stage, 15 for the hold ECO, 2.5 for the final stage and GDS, 13 for the
