@@ -571,6 +571,14 @@ SIGNOFF_POOL ?= 15
 # A sign-off run kept 3.5 threads busy on average (run 016: 7,098 s of CPU
 # time in 2,039 s), so it holds 5 tokens.
 SIGNOFF_THREADS ?= 5
+# At most SIGNOFF_SLOTS sign-off runs at once, since the pool counts threads
+# and not memory. In run 017 three sign-off runs at once (two of make's and
+# one started by hand) ran the 47 GB machine out of memory, and the kernel
+# killed one's routing check (openroad at 10 GB). A run takes its slot
+# before its threads.
+SIGNOFF_SLOTS ?= 2
+signoff_slot = $(if $(LEASE),env LEASE_POOL=$(CURDIR)/build/signoff_slots LEASE_SIZE=$(SIGNOFF_SLOTS) $(LEASE) 1 \
+  env LEASE_POOL=$(LEASE_POOL) LEASE_SIZE=$(LEASE_SIZE) )
 CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80,$(LEVEL)),/rxeq_80)
 SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
   $(if $(filter rxeq_80,$(LEVEL)),compare-pins compare-rtl)
@@ -609,7 +617,7 @@ signoff-lane:
 	exit $$status
 
 signoff-run:
-	$(call leased,$(SIGNOFF_THREADS))signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(signoff_slot)$(call leased,$(SIGNOFF_THREADS))signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 side-checks run-checks:
 	@status=0; \

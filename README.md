@@ -376,8 +376,13 @@ base's final database is built. Each lane builds its level and its views,
 then runs its sign-off beside its side checks, and the clock and SRAM
 checks after it. Every tool session and sign-off run holds as many tokens
 of a 15-thread pool as it runs threads (scripts/lease.sh), so at most 15
-threads are busy while no stage's thread count changes. The three lanes
-together have not yet run (section Closed and open).
+threads are busy while no stage's thread count changes. Since the pool
+counts threads and not memory, at most two sign-off runs start at once
+(SIGNOFF_SLOTS, a second pool of two; after release 1.3's commit, tried on
+stand-in commands only). In run 017, release 1.3's run, the three lanes
+took 4.4 hours together (section Release); its three sign-off runs
+overlapped for 3 minutes, and a third sign-off run started by hand beside
+two of them ran the machine out of memory.
 
 `make LEVEL=rxeq_80` builds the 80 MHz grade alone into build/rxeq_80 from
 its own sources (`make grade-sources`: the base's RTL and bench with the
