@@ -299,8 +299,11 @@ table gives each case, its severity, the fix and what covers it. Bench runs are 
        configuration, so the three sign-offs and their checks may overlap.
        The Makefile states their order, and the run starts at the
        beginning of a session, planned at 5.5 hours with 6.5 hours at
-       most.
-     - the release run's stage times in its run record
+       most. At most two sign-off runs start at once (added after run
+       017, whose three sign-offs overlapped, since the thread pool does
+       not count memory).
+     - run 017, release 1.3's run: make signoff took 4 hours 26 minutes
+       with its three lanes, stage times in its run record
    * - G4
      - The line-locked run is not harder at 80 MHz. With afe_clk at
        117.19 ns, eight of its periods are 75 core cycles again, so

@@ -78,10 +78,13 @@ chip floorplan unchanged. Its abstract was compared pin by pin with release
 ``views/rxeq_80/`` and are built into ``build/rxeq_80/views`` by ``make
 LEVEL=rxeq_80 views``. A chip that uses the grade reads those views and its
 own SDC at 12.5 ns; the figures of the other sections are the 75 MHz
-block's. The grade has not yet been through a release run (README, section
-Release), and its figures come from run 016's dev build (run record "Run
-016: the 80 MHz speed grade's first build"), judged by its sign-off and the
-project checks on sign-off's parasitics.
+block's. The grade's databases in run 017, release 1.3's run (run record
+"Run 017: release 1.3 from an empty build folder"), equal those of run
+016, its first build (run record "Run 016: the 80 MHz speed grade's first
+build"), bit for bit. The figures below were measured on run 016's final
+database with sign-off's parasitics (make LEVEL=rxeq_80 axi-clock-out and
+the clock check); run 017's sign-off and clock check gave its figures
+again.
 
 .. list-table::
    :header-rows: 1

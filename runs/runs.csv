@@ -61,3 +61,6 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,4_cts,func,0.138,0.000,0.050,,,691336,"grade tree stage: first try stopped by the trunk limit (387.4 fF over 360 on the trial route); with the first split above the clock pin 336.5 fF, latest 3.021 ns at global routing, no tap across a macro"
 016,5_1_grt,func,0.234,0.000,,0,,704413,"grade global routing: no overflow; clock check 3.019/0.479 ns ss, 1.210/0.244 ns ff PASS"
 016,6_final,func,0.248,0.000,0.033,,0,710483,"grade sign-off on its final database: SIGNOFF PASS (31 checks) with --record, after a first run that failed only its record for want of the grade's rows; every LEVEL=rxeq_80 project check passing; clock check 3.132/0.602 ns ss, 1.157/0.233 ns ff; 147.09 mW"
+017,6_final,func,0.606,0.000,0.052,,0,712466,"release 1.3 run: make signoff SIGNOFF_FLAGS=--record at 0c24cad from an empty build folder, three lanes in 4 h 26 min, base: SIGNOFF PASS (31 checks), every project check passing; final database equals release 1.2's (md5 53e8115bc401db97b45e55c2c3e16ab5)"
+017,eco 6_final,func,0.606,0.000,0.052,,0,712731,"release 1.3 run, ECO level: SIGNOFF PASS (31 checks, lock and frozen included), every ECO project check passing; final database equals run 015's (md5 cdf0eb233f81f4bf5036ec4794622163)"
+017,rxeq_80 6_final,func,0.248,0.000,0.033,,0,710483,"release 1.3 run, 80 MHz grade: tree stage met its trunk limit at the first try (336.5 fF); SIGNOFF PASS (31 checks), every LEVEL=rxeq_80 project check passing; final database equals run 016's (md5 9966a1e4426fbf877b66e7e001d1bec5); 147.09 mW"

@@ -22,13 +22,18 @@ with every project check passing at both levels. `signoff run --release`
 passed on both at that commit (section Release). Nothing stands in
 `signoff/pending`.
 
-**Release 1.3, an 80 MHz speed grade of release 1.2, is not signed off
-yet.** The grade is release 1.2's function, pin for pin, closed at core_clk
-12.5 ns as a level of its own (`grade/`, `make LEVEL=rxeq_80`,
+**Release 1.3, an 80 MHz speed grade of release 1.2, is signed off.** The
+grade is release 1.2's function, pin for pin, closed at core_clk 12.5 ns as
+a level of its own (`grade/`, `make LEVEL=rxeq_80`,
 `signoff/rxeq_80.toml`), with the base's outline, macros, pins and grid
-(specification, section "Speed grade: 80 MHz"). Its first build, run 016,
-is a dev run in main's build folder (section "Release 1.3, the 80 MHz
-grade"); no `make signoff` has yet built all three levels at one commit.
+(specification, section "Speed grade: 80 MHz"). One `make signoff
+SIGNOFF_FLAGS=--record` at commit 0c24cad, from a clean clone with an empty
+build folder and without a stop (run 017), built the base, the ECO level
+and the grade in its three lanes in 4.4 hours, every database equal to its
+level's earlier build bit for bit, and gave **SIGNOFF PASS** on all three
+configurations (31 checks each) with every project check of every level
+passing. `signoff run --release` passed on all three at that commit (section
+Release). Nothing stands in `signoff/pending`.
 
 Release 1.1, the base, is kept and is what make builds without
 `LEVEL=eco`. Its tree is the flow's own, planned stage by stage
@@ -104,43 +109,54 @@ it was first built (run record "Run 014: the AXI response ECO on release
 
 ### Release 1.3, the 80 MHz grade
 
-Figures are from run 016, the grade's first build, a dev run in main's
-build folder: `signoff run signoff/rxeq_80.toml --record` on its final
-database gave SIGNOFF PASS (31 checks, lock included; the record written,
-not compared), and every project check of `LEVEL=rxeq_80` passed (run
-record "Run 016: the 80 MHz speed grade's first build"). Every target of
-the first table is judged there again at 12.5 ns.
+Figures are from run 017, release 1.3's run at commit 0c24cad: `signoff
+run signoff/rxeq_80.toml --record` in `make signoff` gave SIGNOFF PASS (31
+checks, lock included), and every project check of `LEVEL=rxeq_80` passed
+(run record "Run 017: release 1.3 from an empty build folder"). The grade's
+databases there equal those of run 016, its first build (run record "Run
+016: the 80 MHz speed grade's first build"), which gives the path classes,
+the tree stage's two tries and the repair stages. Every target of the first
+table is judged there again at 12.5 ns.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function, pin for pin | release 1.2's | the bench's 12 runs at 12.5 ns (16 of 16 items), the synthesized and final netlists (24 of 24); release 1.2's RTL and the grade's equal at every port in every cycle of the 12 runs | run 016, sign-off, compare-rtl |
-| Planted faults on the grade's sources | each fails the bench | late error and coefficient reference, 2 of 2 | run 016, sign-off |
-| Abstract pins against release 1.1's | same names, layers and positions | 171 pins, 297 rectangles, no difference | run 016, compare-pins |
-| Setup at ss, tt and ff, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.248 ns func at ss (cmd_coef_addr[1] to sequencer.hold_pos[0]; +1.268 tt, +1.570 ff); outputs +0.305 ns (scan_out[1]); shift +8.254 ns at 40 ns | run 016, sign-off |
-| Hold at ss, tt and ff | slack >= 0 | +0.090 ns ss, +0.043 ns tt, +0.033 ns ff; outputs +0.231 ns at ff | run 016, sign-off |
-| Port budgets at 12.5 ns | slack >= 0 | decisions +4.151 ns, AXI +4.722 ns, scan +0.305 ns, AFE +10.814 ns at ss | run 016, path classes on sign-off's parasitics |
-| core_clk insertion and skew at unscheduled flops | 3.5 ns and 0.7 ns at ss and ff | 3.132 and 0.602 ns at ss, 1.157 and 0.233 ns at ff, over 7,729 registers | run 016, clock check |
-| Scheduled offsets, schedule table, capture order | within 2.0 ns; every row; met | worst +0.524 ns at ss (coef1), every row within tolerance, capture order met | run 016, clock check |
-| Trunk and taps at the tree stage's trial route | 0.36 pF; no tap across a macro | 336.5 fF; none | run 016, tree stage |
-| Clock-pin slew at typical | 150 ps | 98.6 ps, 0 of 8,576 pins over | run 016, sign-off |
-| Hold-buffer area | under 8% | 0.12% (100 cells, 875.8 um2) | run 016, hold-share check |
-| Starting utilization over the L | 45% (the base's outline) | 45.02% at floorplan, 45.41% after placement; outline 6,673,025 um2 | run 016, floorplan check |
-| SRAM input transitions | 0.15 ns at ss, tt and ff | 0 over; worst 0.124 ns at ss (lane[0] history RAM din0[1]) | run 016, SRAM transition check |
-| Slew, capacitance, antennas, DRC, LVS | none over, clean | 0 over at every corner, 0 antenna nets, DRC 0 (density not in sign-off), LVS clean | run 016, sign-off |
-| Static IR drop | 3% per rail | 0.47% on the worse rail | run 016, sign-off |
-| Register match against the RTL | match | passes (7 of 7); 7,201 of 8,270 registers' next states proved, 1,069 of 25,317 points on 64 random runs of 20,000 cycles | run 016, sign-off |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 19 of 20 (release 1.2's three survivors); 100% of lines, 99.57% of branches | run 016, sign-off |
-| Scan shift, four-state, views | every chain; pass; no problem | 9 chains, 8,576 flops; pass; 0 problems | run 016, project checks |
-| Power at the workload | (reported) | 147.1 mW at tt, SRAMs at 6.4 mW each | run 016, sign-off |
-| Cell area | (reported) | 710,483 um2 (release 1.2: 712,731 um2) | run 016, sign-off |
+| Function, pin for pin | release 1.2's | the bench's 12 runs at 12.5 ns (16 of 16 items), the synthesized and final netlists (24 of 24); release 1.2's RTL and the grade's equal at every port in every cycle of the 12 runs | run 017, sign-off, compare-rtl |
+| Planted faults on the grade's sources | each fails the bench | late error and coefficient reference, 2 of 2 | run 017, sign-off |
+| Abstract pins against release 1.1's | same names, layers and positions | 171 pins, 297 rectangles, no difference | run 017, compare-pins |
+| Setup at ss, tt and ff, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.248 ns func at ss (cmd_coef_addr[1] to sequencer.hold_pos[0]; +1.268 tt, +1.570 ff); outputs +0.305 ns (scan_out[1]); shift +8.254 ns at 40 ns | run 017, sign-off |
+| Hold at ss, tt and ff | slack >= 0 | +0.090 ns ss, +0.043 ns tt, +0.033 ns ff; outputs +0.231 ns at ff | run 017, sign-off |
+| Port budgets at 12.5 ns | slack >= 0 | decisions +4.151 ns, AXI +4.722 ns, scan +0.305 ns, AFE +10.814 ns at ss | run 017, path classes on sign-off's parasitics |
+| core_clk insertion and skew at unscheduled flops | 3.5 ns and 0.7 ns at ss and ff | 3.132 and 0.602 ns at ss, 1.157 and 0.233 ns at ff, over 7,729 registers | run 017, clock check |
+| Scheduled offsets, schedule table, capture order | within 2.0 ns; every row; met | worst +0.524 ns at ss (coef1), every row within tolerance, capture order met | run 017, clock check |
+| Trunk and taps at the tree stage's trial route | 0.36 pF; no tap across a macro | 336.5 fF; none | run 017, tree stage |
+| Clock-pin slew at typical | 150 ps | 98.6 ps, 0 of 8,576 pins over | run 017, sign-off |
+| Hold-buffer area | under 8% | 0.12% (100 cells, 875.8 um2) | run 017, hold-share check |
+| Starting utilization over the L | 45% (the base's outline) | 45.02% at floorplan, 45.41% after placement; outline 6,673,025 um2 | run 017, floorplan check |
+| SRAM input transitions | 0.15 ns at ss, tt and ff | 0 over; worst 0.124 ns at ss (lane[0] history RAM din0[1]) | run 017, SRAM transition check |
+| Slew, capacitance, antennas, DRC, LVS | none over, clean | 0 over at every corner, 0 antenna nets, DRC 0 (density not in sign-off), LVS clean | run 017, sign-off |
+| Static IR drop | 3% per rail | 0.47% on the worse rail | run 017, sign-off |
+| Register match against the RTL | match | passes (7 of 7); 7,201 of 8,270 registers' next states proved, 1,069 of 25,317 points on 64 random runs of 20,000 cycles | run 017, sign-off |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 19 of 20 (release 1.2's three survivors); 100% of lines, 99.57% of branches | run 017, sign-off |
+| Scan shift, four-state, views | every chain; pass; no problem | 9 chains, 8,576 flops; pass; 0 problems | run 017, project checks |
+| Power at the workload | (reported) | 147.1 mW at tt, SRAMs at 6.4 mW each | run 017, sign-off |
+| Cell area | (reported) | 710,483 um2 (release 1.2: 712,731 um2) | run 017, sign-off |
 
 ## Closed and open
 
-Open for release 1.3: the release run. The 80 MHz grade was built and
-signed off in run 016 as a dev run (run record "Run 016: the 80 MHz speed
-grade's first build"); one `make signoff SIGNOFF_FLAGS=--record` that builds
-all three levels at one commit from an empty build folder, beside each other
-as the Makefile's lanes plan it, has not run.
+Closed in run 017 (run record "Run 017: release 1.3 from an empty build
+folder"): release 1.3's run. One `make signoff SIGNOFF_FLAGS=--record` at
+0c24cad from an empty build folder built the three levels in the
+Makefile's lanes without a stop in 4 hours 26 minutes and gave SIGNOFF PASS
+on all three configurations with every project check passing at every
+level; each level's databases equal its earlier build (the base's final
+database release 1.1's, md5 53e8115b; the ECO level's run 015's, cdf0eb23;
+the grade's run 016's, 9966a1e4). Its three sign-off runs overlapped for 3
+minutes, and the thread pool does not count memory: a base release run
+started by hand beside two of them ran the machine out of memory (section
+Release). make signoff now starts at most two sign-off runs at once
+(8f27841, after the release commit). The kit's density deck, run by hand on
+the grade's GDS, found no violation (smallest clear area 0.788 on met1).
+Nothing stands in `signoff/pending`.
 
 Weaknesses of release 1.3, listed and not mended:
 
@@ -304,7 +320,8 @@ script, and `signoff run --early` on the placed database; the ECO part also
 synthesizes the patched RTL and runs `signoff run --early` on that netlist.
 With the grade's part, clean-clone runs of `.ci/run` passed at af24a13 in
 16.8 min while two detailed routing runs shared the machine, at 1e6994c
-in 11.9 min beside a sign-off run, and at 6a57c00 in 9.1 min (run 016). A
+in 11.9 min beside a sign-off run, at 6a57c00 in 9.1 min (run 016), and at
+120fb2c in 12.0 min at nice 19 beside release 1.3's run (run 017). A
 clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
 11.5 min on this machine while the ECO level's release run shared it (run
 015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
@@ -414,6 +431,27 @@ rebuilt ones, and `make check-views` compares every view with the layout.
 `python3 model/gen_cases.py` regenerates the test cases.
 
 ## Release
+
+Release 1.3 is commit 0c24cad. Run 017 cloned main at that commit beside
+the project's lock folder, with an empty build folder, and ran `make signoff
+SIGNOFF_FLAGS=--record` once, without a stop, from 16:44 to 21:10 UTC on 27
+December (4 hours 26 minutes), in the Makefile's three lanes. It built the
+base, whose databases from synthesis to the final one equal release 1.2's
+(and so release 1.1's) bit for bit, the ECO level, whose databases equal
+run 015's, and the 80 MHz grade, whose databases equal run 016's, and gave
+SIGNOFF PASS on `signoff/rxeq.toml`, `signoff/rxeq_eco.toml` and
+`signoff/rxeq_80.toml` (31 checks each, lock included), with every project
+check of the three levels passing. The three renewals of runs/signoff.csv
+left it as committed, so the release is the run's own commit. `signoff run
+--release` then passed at 0c24cad on all three: the base with 32 checks
+(record and faults included, 35 min), the grade with 32 checks (record and
+faults included, 34 min) and the ECO level with 32 checks (record and
+frozen included, 36 min). The base's first release run, started beside two
+of make's sign-off runs, was killed for memory in its routing check and
+passed when run again (run record, section "What failed or went
+unchecked"). The hand-off views of release 1.3 are in
+views/rxeq_80, and the integration notes give them in section "Release 1.3:
+the 80 MHz grade".
 
 Release 1.2 is commit 88083f9. Run 015 cloned main at that commit beside
 the project's lock folder, with an empty build folder, and ran `make signoff
