@@ -313,7 +313,8 @@ run built:
   workload), which passed the port-only comparison of the release commit.
 
 A CI rehearsal of .ci/run at 120fb2c in a clean clone with an empty HOME,
-at nice 19 beside this run, passed in 721 s.
+at nice 19 beside this run, passed in 721 s, and one at c14e732 (this
+record's commit) passed in 605 s on an idle machine.
 
 What failed or went unchecked
 -----------------------------

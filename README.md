@@ -321,7 +321,8 @@ synthesizes the patched RTL and runs `signoff run --early` on that netlist.
 With the grade's part, clean-clone runs of `.ci/run` passed at af24a13 in
 16.8 min while two detailed routing runs shared the machine, at 1e6994c
 in 11.9 min beside a sign-off run, at 6a57c00 in 9.1 min (run 016), and at
-120fb2c in 12.0 min at nice 19 beside release 1.3's run (run 017). A
+120fb2c in 12.0 min at nice 19 beside release 1.3's run, and at c14e732
+in 10.1 min (run 017). A
 clean-clone run of `.ci/run` with an empty HOME at commit 59f4a12 passed in
 11.5 min on this machine while the ECO level's release run shared it (run
 015), and at a31bb3c in 10.0 min beside an ECO sign-off run (run 014). Before the ECO part was added, a
