@@ -497,7 +497,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # and scripts still rebuild release 1.1 exactly.
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_KEYS := $(ECO_BUILD)/keys
-ECO_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch
+ECO_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch \
+  eco/afe_reset_rtl.patch eco/afe_reset_tb.patch
 
 define patched_sources
 $(2)/keys/sources: FORCE
@@ -531,7 +532,9 @@ ECO_STAGE_SCRIPTS := flow/eco_responses.tcl flow/eco_electrical.tcl flow/eco_rep
 eco-level: $(BUILD)/6_final.odb final_timing gds $(REPORTS)/6_final.png
 
 $(KEYS)/synth: | $(ECO_SOURCES)/patched
-FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(ECO_SLAVE) --bench $(ECO_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
+FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(ECO_SLAVE) \
+  --replace rtl/rxeq_sequencer.sv=$(ECO_SOURCES)/rtl/rxeq_sequencer.sv \
+  --bench $(ECO_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
 four-state: $(ECO_SOURCES)/patched
 
 # The response logic alone, mapped as the full synthesis maps it. Its cells
@@ -605,6 +608,7 @@ grade-sources: $(GRADE_SOURCES)/patched
 ifeq ($(LEVEL),rxeq_80)
 $(KEYS)/synth: | $(GRADE_SOURCES)/patched
 FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(GRADE_SOURCES)/rtl/rxeq_axi_slave.sv \
+  --replace rtl/rxeq_sequencer.sv=$(GRADE_SOURCES)/rtl/rxeq_sequencer.sv \
   --bench $(GRADE_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
 four-state: $(GRADE_SOURCES)/patched
 endif
@@ -621,7 +625,7 @@ $(eval $(call patched_sources,$(LOW_POWER_REFERENCE),$(LOW_POWER_BUILD)/referenc
 low-power-sources: $(LOW_POWER_SOURCES)/patched
 
 ifeq ($(LEVEL),rxeq_lp)
-LOW_POWER_CHANGED := rxeq.sv rxeq_axi_slave.sv rxeq_lane.sv rxeq_combiner.sv
+LOW_POWER_CHANGED := rxeq.sv rxeq_axi_slave.sv rxeq_sequencer.sv rxeq_lane.sv rxeq_combiner.sv
 $(KEYS)/synth: | $(LOW_POWER_SOURCES)/patched
 FOUR_STATE_ARGS := $(foreach file,$(LOW_POWER_CHANGED),--replace rtl/$(file)=$(LOW_POWER_SOURCES)/rtl/$(file)) \
   --bench $(LOW_POWER_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
