@@ -451,8 +451,8 @@ COMMITTED_VIEWS := $(VIEWS)/rxeq.lef $(VIEW_MODELS) $(VIEW_SDC)
 
 views: $(VIEWS)/rxeq.gds $(VIEWS)/rxeq.lef $(VIEWS)/rxeq.v $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_SDC)
 
-# Release 1.2's views, from the ECO level, and the speed grade's are kept
-# apart from the base's.
+# The ECO level's views and the speed grade's are kept apart from the
+# base's.
 COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),/$(LEVEL))
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
@@ -492,9 +492,10 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
 
 # FUNCTIONAL ECO
-# Release 1.2 changes the AXI responses on release 1.1's final database. The
-# patched sources are a copy in the ECO's build folder, so that the base's RTL
-# and scripts still rebuild release 1.1 exactly.
+# The ECO level changes the AXI responses and the AFE reset's init on release
+# 1.1's final database. The patched sources are a copy in the ECO's build
+# folder, so that the base's RTL and scripts still rebuild release 1.1
+# exactly.
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_KEYS := $(ECO_BUILD)/keys
 ECO_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch \
@@ -526,7 +527,7 @@ eco: final
 
 ifeq ($(LEVEL),eco)
 ECO_SLAVE := $(ECO_SOURCES)/rtl/rxeq_axi_slave.sv
-ECO_STAGE_SCRIPTS := flow/eco_responses.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/scan.tcl flow/clocks.tcl flow/clock_tree.tcl \
+ECO_STAGE_SCRIPTS := flow/eco_level.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/scan.tcl flow/clocks.tcl flow/clock_tree.tcl \
   flow/corridors.tcl $(STAGE_SCRIPTS)
 
 eco-level: $(BUILD)/6_final.odb final_timing gds $(REPORTS)/6_final.png
@@ -546,19 +547,22 @@ $(BUILD)/eco_slave.json: $(KEYS)/eco_slave
 	ECO_SLAVE=$(ECO_SLAVE) ECO_CELLS_JSON=$@ $(YOSYS) -l $(LOGS)/eco_slave.log -c flow/eco_synth.tcl
 
 # The new registers are the flops that the patched netlist has and the base's
-# has not.
+# has not. The sequencer's, which holds the AFE reset's level from the last
+# edge, is added by its own rule in flow/eco_level.tcl; the rest are the
+# slave's, with their decode.
+ECO_ELSEWHERE := sequencer.afe_running_last_reg
 $(KEYS)/eco_cells: FORCE | $(BUILD)/eco_slave.json $(BUILD)/1_synth.v
-	$(call update_key,$(BASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/eco_slave.json scripts/eco_cells.py,)
+	$(call update_key,$(BASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/eco_slave.json scripts/eco_cells.py,$(ECO_ELSEWHERE))
 $(BUILD)/eco_cells.tcl: $(KEYS)/eco_cells
 	$(PYTHON) scripts/eco_cells.py --base $(BASE_BUILD)/1_synth.v --patched $(BUILD)/1_synth.v \
-	  --slave $(BUILD)/eco_slave.json --out $@
+	  --slave $(BUILD)/eco_slave.json $(foreach flop,$(ECO_ELSEWHERE),--elsewhere $(flop)) --out $@
 
 $(KEYS)/eco_netlist: FORCE | $(BUILD)/eco_cells.tcl $(SRAM_LIB) $(SRAM_FAST_LIB)
 	$(call update_key,$(BASE_BUILD)/6_final.odb $(BUILD)/eco_cells.tcl $(ECO_STAGE_SCRIPTS),)
 $(BUILD)/eco_1_netlist.odb: $(KEYS)/eco_netlist
 	@mkdir -p $(LOGS) $(REPORTS)
 	ECO_STEP=netlist ECO_BASE=$(BASE_BUILD)/6_final.odb /usr/bin/time -f "time eco netlist %e s, peak %M kB" $(OPENROAD) \
-	  flow/eco_responses.tcl 2>&1 | tee $(LOGS)/eco_1_netlist.log
+	  flow/eco_level.tcl 2>&1 | tee $(LOGS)/eco_1_netlist.log
 
 # Sign-off's equivalence on the ECO's netlist, before any layout work.
 $(REPORTS)/eco_1_equiv.txt: $(BUILD)/eco_1_netlist.odb $(BUILD)/1_synth.v
@@ -572,13 +576,13 @@ $(REPORTS)/eco_1_equiv.txt: $(BUILD)/eco_1_netlist.odb $(BUILD)/1_synth.v
 $(KEYS)/eco_place: FORCE | $(BUILD)/eco_1_netlist.odb
 	$(call update_key,$(BUILD)/eco_1_netlist.odb $(ECO_STAGE_SCRIPTS),)
 $(BUILD)/eco_2_place.odb: $(KEYS)/eco_place $(REPORTS)/eco_1_equiv.txt
-	ECO_STEP=place /usr/bin/time -f "time eco place %e s, peak %M kB" $(OPENROAD) flow/eco_responses.tcl 2>&1 \
+	ECO_STEP=place /usr/bin/time -f "time eco place %e s, peak %M kB" $(OPENROAD) flow/eco_level.tcl 2>&1 \
 	  | tee $(LOGS)/eco_2_place.log
 
 $(KEYS)/eco_route: FORCE | $(BUILD)/eco_2_place.odb $(SRAM_LEF)
 	$(call update_key,$(BUILD)/eco_2_place.odb $(ECO_STAGE_SCRIPTS),)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.v $(REPORTS)/6_final_cells.txt: $(KEYS)/eco_route
-	ECO_STEP=route /usr/bin/time -f "time eco route %e s, peak %M kB" $(ROUTE_OPENROAD) flow/eco_responses.tcl 2>&1 \
+	ECO_STEP=route /usr/bin/time -f "time eco route %e s, peak %M kB" $(ROUTE_OPENROAD) flow/eco_level.tcl 2>&1 \
 	  | tee $(LOGS)/eco_3_route.log
 
 $(KEYS)/eco_image: FORCE | $(BUILD)/6_final.odb
@@ -588,7 +592,7 @@ $(REPORTS)/6_final.png: $(KEYS)/eco_image
 endif
 
 # SPEED GRADE
-# The 80 MHz grade has release 1.2's function: the base's sources with the
+# The 80 MHz grade has the ECO level's function: the base's sources with the
 # ECO's patches, then the grade's own, copied into its build folder as the
 # ECO level's are. It is laid out from its own synthesis by the base's stage
 # rules.
@@ -596,7 +600,7 @@ GRADE_SOURCES := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
 $(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
 
-# Release 1.2's sources once more, in the grade's folder, for the port
+# The ECO level's sources once more, in the grade's folder, for the port
 # comparison. The ECO level's copy is not used, since make signoff may be
 # making it in the ECO's lane at the same time.
 GRADE_REFERENCE := $(GRADE_BUILD)/reference
@@ -614,7 +618,7 @@ four-state: $(GRADE_SOURCES)/patched
 endif
 
 # LOW-POWER REVISION
-# The revision has release 1.2's function with held registers behind clock
+# The revision has the ECO level's function with held registers behind clock
 # gates: the base's sources with the ECO's patches, then its own, copied into
 # its build folder as the grade's are, and laid out by the base's stage rules.
 LOW_POWER_SOURCES := $(LOW_POWER_BUILD)/src
@@ -643,7 +647,7 @@ COMPARED_DESIGN := $(if $(filter rxeq_lp,$(LEVEL)),low_power/design.json,grade/d
 compare-pins: $(COMPARED_BUILD)/views/rxeq.lef
 	$(call leased,1)$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
 
-# Release 1.2's RTL and the level's, side by side on every bench run, with
+# The ECO level's RTL and the level's, side by side on every bench run, with
 # every port compared in every cycle.
 compare-rtl: $(COMPARED_REFERENCE)/patched $(COMPARED_SOURCES)/patched
 	$(call leased,4,3)$(PYTHON) scripts/compare_rtl.py --reference $(COMPARED_REFERENCE) --candidate $(COMPARED_SOURCES) \

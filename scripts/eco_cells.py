@@ -45,11 +45,17 @@ def main():
     parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--slave", required=True, help="JSON netlist of the patched slave alone")
     parser.add_argument("--out", required=True, help="Tcl file of cells and connections")
+    parser.add_argument("--elsewhere", action="append", default=[], metavar="FLOP",
+                        help="a new flop outside the slave, which the ECO stage adds by a rule of its own")
     args = parser.parse_args()
 
     base = flop_names(args.base)
     patched = flop_names(args.patched)
-    new_flops = sorted(patched - base)
+    elsewhere = set(args.elsewhere)
+    missing = sorted(elsewhere - (patched - base))
+    if missing:
+        raise EcoError(f"{missing} are not new flops of the patched netlist")
+    new_flops = sorted(patched - base - elsewhere)
     lost = sorted(base - patched)
     if lost:
         raise EcoError(f"the patch removes flops {lost[:5]}, which the ECO stage cannot do")
@@ -153,6 +159,7 @@ def main():
 
     lines = ["# Written by scripts/eco_cells.py from the patched slave's synthesis. Do not edit.",
              f"set eco_new_registers {{{' '.join('{' + database_name(flop) + '}' for flop in new_flops)}}}",
+             f"set eco_elsewhere {{{' '.join('{' + database_name(flop) + '}' for flop in sorted(elsewhere))}}}",
              f"set eco_outputs {{{' '.join('{' + port + '} {' + flop + '}' for port, flop in outputs)}}}",
              "set eco_cells {"]
     for name in sorted(chosen, key=lambda item: cell_names[item]):

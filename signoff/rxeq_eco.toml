@@ -159,8 +159,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=restarts"]
 
 # HAND-OFF VIEWS
-# Release 1.2's abstract, timing models and hand-off SDC equal the ones that
-# make LEVEL=eco views writes from the ECO's final database.
+# The ECO level's abstract, timing models and hand-off SDC equal the ones
+# that make LEVEL=eco views writes from the ECO's final database.
 [[rebuilt]]
 committed = "views/eco/rxeq.lef"
 built = "build/rxeq_eco/views/rxeq.lef"
@@ -176,7 +176,7 @@ built = "build/rxeq_eco/views/rxeq_*.sdc"
 # FROZEN
 # The ECO starts from release 1.1's final database, which make rebuilds from
 # the base's scripts. Its clock tree is not kept, since the new registers are
-# new sinks of the axi_clk tree.
+# new sinks of the axi_clk and core_clk trees.
 [frozen]
 start = "build/rxeq/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
@@ -184,12 +184,13 @@ except = ["_160175_", "_160176_", "_160177_", "_160178_"]
 reason = "the response outputs were tied to OKAY by one conb_1 a bit, and the ECO removes those four tie cells to drive the same port buffers from the response registers"
 
 # GOALS
-# From the patch, as the specification derives them (section "Functional
-# ECO: AXI responses").
+# From the patches, as the specification derives them (sections "Functional
+# ECO: AXI responses" and "Functional ECO: AFE reset init"): 44 cells of the
+# responses and 2 of the init.
 [[goal]]
 figure = "cells_added"
-min = 44
-max = 44
+min = 46
+max = 46
 
 [[goal]]
 figure = "cells_removed"
@@ -210,8 +211,9 @@ max = 100
 
 # MUTANTS
 # The ECO's draw is held to the top, into which the AXI slave and its new
-# response logic are flattened. Every other module is unchanged since release
-# 1.1 and is mutated under the base configuration.
+# response logic are flattened, and to the sequencer, which the AFE reset's
+# patch changes. Every other module is unchanged since release 1.1 and is
+# mutated under the base configuration.
 [[mutants.keep]]
 module = "rxeq_clock_unit"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
@@ -228,9 +230,6 @@ reason = "unchanged since release 1.1 and mutated under the base configuration"
 module = "rxeq_lane"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
 
-[[mutants.keep]]
-module = "rxeq_sequencer"
-reason = "unchanged since release 1.1 and mutated under the base configuration"
 
 [[mutants.keep]]
 module = "rxeq_combiner"

@@ -16,7 +16,23 @@ set response_clock_gate {clock_unit.axi_clock_gate.*}
 # a reset and a scan chain with
 set slave_registers {s_axi_* axi_slave.*}
 
-proc new_cell_names {} { return [lmap cell $::eco_cells { lindex $cell 0 }] }
+# The AFE reset's init. The patch gives the sequencer one register,
+# eco_elsewhere in eco_cells.tcl, which holds the output of the AFE reset's
+# synchronizer from the last edge, and gates the flush level into init's start
+# with it. The gate is added by name; the register shares a leaf, a reset and
+# a scan chain with a sequencer register clocked and reset as init's own.
+set afe_synchronizer {clock_unit.afe_reset_to_core.q_reg}
+set afe_init_request cfg_init_reg
+set afe_init_register {sequencer.init_done_reg}
+set afe_neighbours {sequencer.*}
+set afe_gate eco_afe_gate
+set afe_gate_master sky130_fd_sc_hd__and2_1
+if {[llength $eco_elsewhere] != 1} { error "ECO: expected one new register outside the slave, got [llength $eco_elsewhere]" }
+set afe_register [lindex $eco_elsewhere 0]
+
+proc new_cell_names {} {
+  return [concat [lmap cell $::eco_cells { lindex $cell 0 }] [list $::afe_register $::afe_gate]]
+}
 
 proc is_new {inst} { return [expr {[lsearch -exact $::new_names [$inst getName]] >= 0}] }
 
@@ -55,6 +71,66 @@ proc clock_gates_above {iterm} {
 proc under_response_gate {iterm} {
   set gates [clock_gates_above $iterm]
   return [expr {[llength $gates] == 1 && [string match $::response_clock_gate [lindex $gates 0]]}]
+}
+
+# The nets that carry a driver's signal: its own and those behind buffers
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__buf_} [[$inst getMaster] getName]]} continue
+    lappend nets {*}[buffered_nets [[$inst findITerm X] getNet]]
+  }
+  return $nets
+}
+
+# The driver of a net's signal, traced back through buffers
+proc signal_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![regexp {__buf_} [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "ECO: net [$net getName] is buffered more than 64 deep"
+}
+
+# A new register joins the first candidate, nearest to its target first, whose
+# leaf has room for it and whose scan output feeds one scan flop: it takes
+# that register's clock leaf, reset and scan enable, and follows it in its
+# scan chain. Returns the neighbour, the successor's scan pin and the leaf load.
+proc join_neighbour {inst candidates target output} {
+  set leaf_limit [expr {[level_limit leaf] * $::tree_partition_margin}]
+  set ranked [lsort -real -index 0 [lmap candidate $candidates { list [distance_um [location_um $candidate] $target] $candidate }]]
+  set neighbour NULL
+  foreach entry $ranked {
+    set candidate [lindex $entry 1]
+    set leaf_net [[$candidate findITerm CLK] getNet]
+    set nodes [lmap iterm [$leaf_net getITerms] { if {[$iterm isOutputSignal]} continue; iterm_node $iterm }]
+    lappend nodes [dict create x [lindex $target 0] y [lindex $target 1] cap [pin_cap [$inst findITerm CLK]] pin {}]
+    set leaf_load [group_load $nodes [location_um [[net_driver $leaf_net] getInst]]]
+    if {$leaf_load > $leaf_limit} continue
+    set chain_load [scan_successor $candidate]
+    if {$chain_load eq "NULL"} continue
+    set neighbour $candidate
+    break
+  }
+  if {$neighbour eq "NULL"} { error "ECO: no candidate register has room on its leaf for [$inst getName]" }
+
+  # Clock, reset and scan enable from the neighbour
+  foreach pin {CLK RESET_B SCE} {
+    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+  }
+
+  # Scan chain: the neighbour, then the new register, then the neighbour's
+  # old successor
+  set successor [scan_successor $neighbour]
+  [$inst findITerm Q] connect $output
+  [$inst findITerm SCD] connect [[$neighbour findITerm Q] getNet]
+  $successor connect $output
+  return [list $neighbour $successor $leaf_load]
 }
 
 # The net behind an input port's buffer, where the logic reads the port
@@ -131,6 +207,13 @@ proc write_chain_report {path} {
   close $out
 }
 
+# A new register's output net takes the register's name without _reg, as
+# synthesis names it; a net may not share its name with a cell in the netlist.
+proc register_net_name {register} {
+  if {![regsub {_reg$} $register {} net]} { error "ECO: register $register has no _reg suffix" }
+  return $net
+}
+
 proc register_output {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "ECO: register $name not found" }
@@ -197,7 +280,6 @@ foreach pattern $slave_registers {
 }
 if {![llength $candidates]} { error "ECO: no slave register under $response_clock_gate" }
 
-set leaf_limit [expr {[level_limit leaf] * $tree_partition_margin}]
 set targets {}
 foreach register $eco_new_registers {
   set inst [$block findInst $register]
@@ -217,37 +299,11 @@ foreach register $eco_new_registers {
   if {![llength $points]} { error "ECO: $register has no placed neighbour to start from" }
   set target [node_centre [lmap point $points { dict create x [lindex $point 0] y [lindex $point 1] }]]
 
-  set ranked [lsort -real -index 0 [lmap candidate $candidates { list [distance_um [location_um $candidate] $target] $candidate }]]
-  set neighbour NULL
-  foreach entry $ranked {
-    set candidate [lindex $entry 1]
-    set leaf_net [[$candidate findITerm CLK] getNet]
-    set nodes [lmap iterm [$leaf_net getITerms] { if {[$iterm isOutputSignal]} continue; iterm_node $iterm }]
-    lappend nodes [dict create x [lindex $target 0] y [lindex $target 1] cap [pin_cap [$inst findITerm CLK]] pin {}]
-    set leaf_load [group_load $nodes [location_um [[net_driver $leaf_net] getInst]]]
-    if {$leaf_load > $leaf_limit} continue
-    set chain_load [scan_successor $candidate]
-    if {$chain_load eq "NULL"} continue
-    set neighbour $candidate
-    break
-  }
-  if {$neighbour eq "NULL"} { error "ECO: no slave register has room on its leaf for $register" }
-
-  # Clock, reset and scan enable from the neighbour
-  foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-  }
+  set output [expr {[dict exists $response_nets $register] ? [dict get $response_nets $register] \
+    : [odb::dbNet_create $block [register_net_name $register]]}]
+  lassign [join_neighbour $inst $candidates $target $output] neighbour successor leaf_load
   set gates [clock_gates_above [$inst findITerm CLK]]
   if {![under_response_gate [$inst findITerm CLK]]} { error "ECO: $register would be clocked through [join $gates {, }]" }
-
-  # Scan chain: the neighbour, then the new register, then the neighbour's
-  # old successor
-  set successor [scan_successor $neighbour]
-  set output [expr {[dict exists $response_nets $register] ? [dict get $response_nets $register] \
-    : [odb::dbNet_create $block $register]}]
-  [$inst findITerm Q] connect $output
-  [$inst findITerm SCD] connect [[$neighbour findITerm Q] getNet]
-  $successor connect $output
 
   dict set targets $register $target
   puts $out [format "%s: leaf %s (%.3f pF estimated with it), gates %s, after %s in the chain, before %s/%s" $register \
@@ -279,6 +335,88 @@ foreach cell $eco_cells {
     $iterm connect $net
   }
 }
+# AFE RESET INIT
+# The base starts init in the one cell that reads both the CTRL.INIT request
+# register and the flush level, the inverted output of the AFE reset's
+# synchronizer. The new gate puts the flush level and the new register's
+# output together on that cell's flush input, which gives the patched
+# function; sign-off's equivalence proves it on this netlist.
+foreach name [list $afe_synchronizer $afe_init_request $afe_init_register] {
+  if {[$block findInst $name] eq "NULL"} { error "ECO: register $name not found" }
+}
+set synchronizer [$block findInst $afe_synchronizer]
+set running_net [[$synchronizer findITerm Q] getNet]
+set flush_nets {}
+foreach net [buffered_nets $running_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__inv_} [[$inst getMaster] getName]]} { lappend flush_nets {*}[buffered_nets [[$inst findITerm Y] getNet]] }
+  }
+}
+if {![llength $flush_nets]} { error "ECO: no inverter reads $afe_synchronizer" }
+set request_nets [buffered_nets [[[$block findInst $afe_init_request] findITerm Q] getNet]]
+set starts {}
+foreach net $flush_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [lsearch -exact $request_nets [$other getNet]] >= 0} {
+        lappend starts $iterm
+        break
+      }
+    }
+  }
+}
+if {[llength $starts] != 1} {
+  error "ECO: [llength $starts] cells read both the flush level and $afe_init_request, expected one"
+}
+set start_pin [lindex $starts 0]
+set start_cell [$start_pin getInst]
+
+set twins [dict create {*}$scan_flops]
+set register_master sky130_fd_sc_hd__dfrtp_1
+set register [odb::dbInst_create $block [$db findMaster [dict get $twins $register_master]] $afe_register]
+set gate [odb::dbInst_create $block [$db findMaster $afe_gate_master] $afe_gate]
+if {$register eq "NULL" || $gate eq "NULL"} { error "ECO: cannot create $afe_register or $afe_gate" }
+
+# The register beside init's own: same clock gates and the same reset source
+set beside [$block findInst $afe_init_register]
+set beside_gates [clock_gates_above [$beside findITerm CLK]]
+set beside_reset [signal_source [[$beside findITerm RESET_B] getNet]]
+set afe_candidates {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst] || ![is_scan_flop $inst] || ![string match $afe_neighbours [$inst getName]]} continue
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+  if {[clock_root [$inst findITerm CLK]] ne "core_clk"} continue
+  if {[clock_gates_above [$inst findITerm CLK]] ne $beside_gates} continue
+  if {[signal_source [$reset getNet]] ne $beside_reset} continue
+  lappend afe_candidates $inst
+}
+set target [node_centre [lmap inst [list $start_cell $synchronizer] {
+  dict create x [lindex [location_um $inst] 0] y [lindex [location_um $inst] 1]
+}]]
+set last_net [odb::dbNet_create $block [register_net_name $afe_register]]
+lassign [join_neighbour $register $afe_candidates $target $last_net] neighbour successor leaf_load
+if {[clock_gates_above [$register findITerm CLK]] ne $beside_gates} { error "ECO: $afe_register is not clocked as $afe_init_register" }
+[$register findITerm D] connect $running_net
+dict set targets $afe_register $target
+
+set flush_net [$start_pin getNet]
+set gated_net [odb::dbNet_create $block ${afe_gate}_out]
+$start_pin disconnect
+[$gate findITerm A] connect $flush_net
+[$gate findITerm B] connect $last_net
+[$gate findITerm X] connect $gated_net
+$start_pin connect $gated_net
+puts $out [format "%s: D from %s, leaf %s (%.3f pF estimated with it), gates %s, after %s in the chain, before %s/%s" \
+  $afe_register $afe_synchronizer [[[net_driver [[$register findITerm CLK] getNet]] getInst] getName] $leaf_load \
+  [join $beside_gates] [$neighbour getName] [[$successor getInst] getName] [[$successor getMTerm] getName]]
+puts $out [format "%s (%s): flush level %s and %s into %s/%s, which reads %s" $afe_gate $afe_gate_master \
+  [$flush_net getName] $afe_register [$start_cell getName] [[$start_pin getMTerm] getName] $afe_init_request]
+
 foreach name $new_names {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -328,7 +466,7 @@ dict for {name position} $positions {
   $inst setPlacementStatus PLACED
 }
 
-puts $out "cells added [llength $new_names]: [llength $eco_new_registers] registers, [expr {[llength $new_names] - [llength $eco_new_registers]}] decode cells"
+puts $out "cells added [llength $new_names]: [expr {[llength $eco_new_registers] + 1}] registers, [expr {[llength $new_names] - [llength $eco_new_registers] - 2}] decode cells, 1 init gate"
 close $out
 exec cat $reports/eco_1_netlist.txt >@ stdout
 write_db $build_dir/eco_1_netlist.odb
