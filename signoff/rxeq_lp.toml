@@ -198,10 +198,11 @@ text = ["end else if (err_valid) begin"]
 reason = "the error and decision registers are clocked through error_clock_gate, whose enable is err_valid or lane_init, so the hold arm is never reached"
 
 # MUTANTS
-# The revision's draw is held to the modules that its power patch changes:
-# the lane, the combiner and the top, into which the AXI slave and its
-# response logic are flattened. Every other module is unchanged since
-# release 1.1 and is mutated under the base configuration.
+# The revision's draw is held to the modules that its patches change: the
+# lane and the combiner (power), the sequencer (the AFE reset's init) and the
+# top, into which the AXI slave and its response logic are flattened. Every
+# other module is unchanged since release 1.1 and is mutated under the base
+# configuration.
 [[mutants.keep]]
 module = "rxeq_clock_unit"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
@@ -214,6 +215,3 @@ reason = "unchanged since release 1.1 and mutated under the base configuration"
 module = "rxeq_regs"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
 
-[[mutants.keep]]
-module = "rxeq_sequencer"
-reason = "unchanged since release 1.1 and mutated under the base configuration"
