@@ -28,14 +28,14 @@ Levels
      - ``signoff/rxeq.toml``
      - views/
    * - ECO level
-     - 1.2
+     - 1.2 with the AFE reset's init (not released)
      - ``LEVEL=eco``
      - the base's with the patches in eco/ (``make eco-sources``)
      - build/rxeq_eco
      - ``signoff/rxeq_eco.toml``
      - views/eco
    * - 80 MHz grade, ``rxeq_80``
-     - 1.3
+     - 1.3 with the AFE reset's init (not released)
      - ``LEVEL=rxeq_80``
      - the base's RTL and bench with the ECO's patches and any of grade/
        (``make grade-sources``)
@@ -43,7 +43,7 @@ Levels
      - ``signoff/rxeq_80.toml``
      - views/rxeq_80
    * - low-power revision, ``rxeq_lp``
-     - 1.4
+     - unfinished: never signed off, its power goal not shown met
      - ``LEVEL=rxeq_lp``
      - the base's RTL and bench with the ECO's patches and the power patch
        of low_power/ (``make low-power-sources``)
@@ -94,11 +94,14 @@ the base's final database is built. Each lane builds its level and its
 views, then runs its sign-off beside its side checks, and the clock and
 SRAM checks after it. With ``SIGNOFF_RELEASE=1`` a lane whose sign-off and
 checks all passed then runs ``signoff run --release`` into
-build/signoff/NAME-release, through the same slots. Release 1.4 is signed
-off by two such runs at one commit, ``SIGNOFF_LEVELS="base eco rxeq_lp"``
-and ``SIGNOFF_LEVELS=rxeq_80``, since four levels do not fit one run of
-6.5 hours (design review, P3). Every stage's log line ``time STAGE N s,
-peak M kB`` gives its time and its peak memory.
+build/signoff/NAME-release, through the same slots. Four levels do not fit
+one run of 6.5 hours (design review, P3), so a release of more than three
+levels is signed off by two such runs at one commit. The low-power
+revision's lane fails at this commit: it has no committed views
+(views/rxeq_lp, which its configuration holds the rebuilt views to) and no
+run has shown its 130 mW goal met. ``SIGNOFF_LEVELS="base eco rxeq_80"``
+runs the three other levels. Every stage's log line ``time STAGE N s, peak
+M kB`` gives its time and its peak memory.
 
 Every tool session (openroad, yosys, klayout), each leased check script and
 each sign-off run holds as many tokens of a 15-thread pool as it runs
@@ -123,14 +126,16 @@ The ECO level
 -------------
 
 ``make eco`` (or ``make LEVEL=eco eco-level``) builds the ECO level alone
-into build/rxeq_eco from the base's final database, in these steps:
+into build/rxeq_eco from the base's final database, with both functional
+ECOs (the AXI responses and the AFE reset's init), in these steps:
 
 - the patched sources (``make eco-sources``)
 - their synthesis by the base's script
-- the decode of the new registers from a synthesis of the patched slave
-  alone (flow/eco_synth.tcl, scripts/eco_cells.py)
-- flow/eco_responses.tcl in three steps (netlist, sign-off's equivalence
-  on it, placement with repair, routing of the changed nets)
+- the decode of the new response registers from a synthesis of the patched
+  slave alone (flow/eco_synth.tcl, scripts/eco_cells.py, which leaves the
+  sequencer's new register to the next step)
+- flow/eco_level.tcl in three steps (netlist, sign-off's equivalence on
+  it, placement with repair, routing of the changed nets)
 
 With ``LEVEL=eco`` every other target (views, views-update into views/eco,
 the project checks) works on the ECO level.
@@ -144,8 +149,8 @@ the tree on. With ``LEVEL=rxeq_80`` every other target works on the grade,
 and it adds two checks:
 
 - ``compare-pins`` compares the grade's abstract with release 1.1's.
-- ``compare-rtl`` runs release 1.2's RTL and the grade's on every bench run
-  and compares every port and each lane's error and decision registers and
+- ``compare-rtl`` runs the ECO level's RTL and the grade's on every bench
+  run and compares every port and each lane's error and decision registers and
   coefficient write port in every cycle.
 
 The low-power revision
@@ -175,7 +180,7 @@ Only then does the candidate become ``5_1_size.odb``; the stage's figures
 are in reports/5_1_size.txt and reports/5_1_size_sram_transitions.rst. With
 ``LEVEL=rxeq_lp`` every other target works on the revision, and
 ``compare-pins`` and ``compare-rtl`` compare it with release 1.1's abstract
-and release 1.2's RTL as for the grade. ``scripts/power_table.py`` sums
+and the ECO level's RTL as for the grade. ``scripts/power_table.py`` sums
 sign-off's power by instance group, and with two runs gives them side by
 side.
 
@@ -382,14 +387,15 @@ Repository layout
    * - scripts/
      - project checks and table generators
    * - eco/
-     - the functional ECO of release 1.2: RTL, bench and four-state bench
-       patches, the ECO's design description
+     - the functional ECOs: the AXI responses (RTL, bench and four-state
+       bench patches) and the AFE reset's init (RTL and bench patches), the
+       ECO level's design description
    * - grade/
      - the 80 MHz speed grade's design description (and any RTL patch of
        its own)
    * - views/
-     - generated hand-off abstract, timing models and SDC; release 1.2's in
-       views/eco, the 80 MHz grade's in views/rxeq_80
+     - generated hand-off abstract, timing models and SDC; the ECO level's
+       in views/eco, the 80 MHz grade's in views/rxeq_80
    * - signoff/
      - sign-off configuration, locked limits, pending items
    * - runs/

@@ -135,7 +135,18 @@ Every accepted symbol gives one frame and four decisions, pair 0 first, on
 four dec_valid pulses 18 core_clk cycles apart. Pair p's decision of a frame
 leaves in the cycle after edge 18 p + 26, where edge 0 is the frame's first
 RAM read. A frame starts no earlier than 72 cycles after the previous one,
-so the engine spends 72 core cycles per symbol on the four pairs. dec_pair and
+so the engine spends 72 core cycles per symbol on the four pairs.
+
+When the engine is idle (no frame running and no init), a symbol's frame has
+its edge 0 16.4 to 17.4 core_clk periods after the afe_clk edge that captures
+the symbol's last sample: one afe_clk period to the FIFO write, up to one
+core_clk period to the first stage of the write pointer's synchronizer, then
+seven edges (its two other stages, the sample's holding register, its history
+write, the frame start and the two edges to edge 0). It is one period
+later where the synchronizer takes the pointer an edge late, and one more
+where a direct coefficient read takes the frame-start edge, so at most 19.4
+periods, within 20 core_clk cycles. A frame that waits for the one before it
+starts when that one has issued its last read. dec_pair and
 dec_data hold their last values while dec_valid is low and are zero after a
 core reset. An init (after either reset or a write of CTRL.INIT) aborts
 a frame in progress: its remaining decisions are not sent and its remaining
@@ -154,11 +165,14 @@ below and is otherwise the same.
 
 - Write: when the slave sees AWVALID and WVALID both high and no write
   response is pending, it raises AWREADY and WREADY together in the next
-  cycle. The write completes on the edge where both are high and takes effect
+  cycle. A response counts as pending on the edge of its own handshake, so
+  a write seen on the edge where BVALID and BREADY complete the last one
+  gets its READY one cycle later. The write completes on the edge where both are high and takes effect
   at that edge. BVALID rises in the next cycle and stays until BREADY. Byte
   lanes with WSTRB low keep their old value.
 - Read: when the slave sees ARVALID and no read response is pending, it
-  raises ARREADY in the next cycle. A register is sampled on the edge after
+  raises ARREADY in the next cycle. As for writes, a read response counts as
+  pending on the edge where RVALID and RREADY complete it. A register is sampled on the edge after
   the AR handshake and RVALID rises in the cycle after that sampling edge. A
   coefficient read returns when the coefficient is available (below). RVALID
   stays until RREADY.
@@ -234,7 +248,8 @@ Registers
      - STATUS
      - RO
      - [0] INIT_BUSY, [1] DD, [2] FROZEN, [31:16] FRAMES[15:0]
-     - 1 during init
+     - 1 during init; after an AFE reset's init, 0 while afe_rst_n is
+       still low
    * - 0x00C
      - MU
      - RW
@@ -280,10 +295,14 @@ more while leakage is on: at the reset values (MU_DD = 5, g = 4) the gain is
 mode and the freeze of the last frame started, and read 0 after init until the
 first frame starts. STATUS[31:16] is the low half of FRAMES, read together.
 
-CTRL, MU, GAMMA and LEAK take effect at the next frame start after the write;
-the engine samples them there and holds them for the frame. A write that
-completes on the edge that starts a frame takes effect at the frame after it. BLIND_LEN is
-compared with the frame count at each frame start. A change of FREEZE
+A frame starts on the core_clk edge two before its edge 0 (section
+"Decisions"). The engine samples the settings on that edge, and FRAMES,
+STATUS.DD and STATUS.FROZEN change on it. CTRL, MU, BLIND_LEN, GAMMA and LEAK
+take effect at the next frame start after the write; the engine samples them
+there and holds them for the frame. A write that completes on the edge that
+starts a frame takes effect at the frame after it, and a read sampled on that
+edge still sees FRAMES, STATUS.DD and STATUS.FROZEN from before it. BLIND_LEN
+is compared with the frame count at each frame start. A change of FREEZE
 therefore takes effect at a frame boundary, and the write-backs of the frame
 before the boundary complete under that frame's setting.
 
@@ -291,12 +310,23 @@ Coefficient reads
 ~~~~~~~~~~~~~~~~~
 
 A read of COEF waits while init runs and returns the word as stored after init.
-While frames are running the engine takes the value from the next filter read
-of that word, so the read waits at most one frame plus the pipeline, and
-returns the coefficient as the filter used it in that frame. When no frame has
-run for longer than the write-back latency, the engine reads the word directly
-and holds off a frame start for that cycle. A read never returns a word in the
+Otherwise the engine takes the value from the first filter read of that word
+whose RAM read is on or after the sixth core_clk edge after the AR handshake,
+and returns the coefficient as the filter used it in that frame; a filter
+read of the word a few edges earlier is passed over. When no frame command has
+been issued for eight cycles (the write-back latency), the engine reads the
+word directly and holds off a frame start for that cycle. So RVALID rises 10
+core_clk cycles after the AR handshake when the engine is idle, and at most
+88 cycles after it with four lanes and 76 with five (a frame's 72 or 60 cycles
+and 16) when no init starts in between. A read never returns a word in the
 middle of a write-back or from before init.
+
+A read that is already waiting when an init starts (a write of CTRL.INIT or
+an AFE reset; a core reset drops the read) returns the word from before the
+init if the engine had already taken it from the lanes. Its RVALID then rises
+no later than the second core_clk edge after the CTRL.INIT write completes,
+or after the core side sees the AFE reset (section "Resets"). Otherwise the
+read waits for init and returns the word as stored after it.
 
 Resets
 ------
@@ -316,10 +346,21 @@ Resets
    * - afe_rst_n
      - 40 ns (3 core_clk periods)
      - Resets the AFE side and clears its lock. Flushes both sides of the
-       FIFO (the core side through its synchronizer). The core side then runs
-       init, so the coefficients, histories and mode return to their
-       initial state and the equalizer starts blind again. Registers keep
-       their values; RESTARTS and FRAMES clear with init. AXI keeps working.
+       FIFO (the core side through its synchronizer) for as long as it is
+       low. The core side sees the reset on the second core_clk edge after
+       afe_rst_n falls (the third where the fall meets an edge) and starts
+       init on the next edge, once, however long afe_rst_n stays low: init
+       ends 256 cycles later whether or not afe_rst_n has risen, and none
+       runs at the release. The coefficients, histories and mode return to
+       their initial state and the equalizer starts blind again. Registers
+       keep their values; RESTARTS and FRAMES clear with init. AXI keeps
+       working, and COEF reads are answered once init has ended, while
+       afe_rst_n is still low.
+
+Releases 1.1 to 1.3 start init again on every core_clk edge for as long as
+the core side sees afe_rst_n low, so there init ends 256 cycles after the
+release, STATUS.INIT_BUSY reads 1 throughout the reset, and a COEF read, with
+every read behind it, waits until init ends.
 
 The core_rst_n minimum covers the AFE side's two-flop synchronizer and its
 flush (three afe_clk cycles) with one cycle to spare, and gives an outside
