@@ -64,3 +64,6 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,6_final,func,0.606,0.000,0.052,,0,712466,"release 1.3 run: make signoff SIGNOFF_FLAGS=--record at 0c24cad from an empty build folder, three lanes in 4 h 26 min, base: SIGNOFF PASS (31 checks), every project check passing; final database equals release 1.2's (md5 53e8115bc401db97b45e55c2c3e16ab5)"
 017,eco 6_final,func,0.606,0.000,0.052,,0,712731,"release 1.3 run, ECO level: SIGNOFF PASS (31 checks, lock and frozen included), every ECO project check passing; final database equals run 015's (md5 cdf0eb233f81f4bf5036ec4794622163)"
 017,rxeq_80 6_final,func,0.248,0.000,0.033,,0,710483,"release 1.3 run, 80 MHz grade: tree stage met its trunk limit at the first try (336.5 fF); SIGNOFF PASS (31 checks), every LEVEL=rxeq_80 project check passing; final database equals run 016's (md5 9966a1e4426fbf877b66e7e001d1bec5); 147.09 mW"
+018,eco 6_final,func,,,,,,,"power of release 1.2 by instance group: sign-off's power check on run 015's ECO final database, 140.2 mW at the workload (run record ""Run 018: power of release 1.2 by group"")"
+019,rxeq_lp 5_1_grt,func,0.542,,,0,,,"low-power revision's first build: global routing without overflow, 44 hold cells (0.06%); clock check 3.037/0.311 ns ss, 1.203/0.151 ns ff, capture order met"
+019,rxeq_lp 5_3_electrical,func,0.562,,-0.325,,,,"low-power revision after its repair and electrical stages (slew, capacitance and antennas clean); the build folder was lost with the machine during the final stage, so no sign-off or power figure exists"
