@@ -498,8 +498,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # exactly.
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_KEYS := $(ECO_BUILD)/keys
-ECO_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch \
-  eco/afe_reset_rtl.patch eco/afe_reset_tb.patch
+RESPONSE_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch
+AFE_RESET_PATCHES := eco/afe_reset_rtl.patch eco/afe_reset_tb.patch
+ECO_PATCHES := $(RESPONSE_PATCHES) $(AFE_RESET_PATCHES)
 
 define patched_sources
 $(2)/keys/sources: FORCE
@@ -592,19 +593,21 @@ $(REPORTS)/6_final.png: $(KEYS)/eco_image
 endif
 
 # SPEED GRADE
-# The 80 MHz grade has the ECO level's function: the base's sources with the
-# ECO's patches, then the grade's own, copied into its build folder as the
+# The 80 MHz grade has release 1.2's function: the base's sources with the
+# response patches, then the grade's own, copied into its build folder as the
 # ECO level's are. It is laid out from its own synthesis by the base's stage
-# rules.
+# rules. It does not carry the AFE reset's patch: with it, the grade's tree
+# stage missed two of its limits (run 020).
 GRADE_SOURCES := $(GRADE_BUILD)/src
-GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_PATCHES := $(RESPONSE_PATCHES) $(sort $(wildcard grade/*.patch))
 $(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
 
-# The ECO level's sources once more, in the grade's folder, for the port
-# comparison. The ECO level's copy is not used, since make signoff may be
-# making it in the ECO's lane at the same time.
+# Release 1.2's sources once more, in the grade's folder, for the port
+# comparison. The ECO level's copy is not used, since it carries the AFE
+# reset's patch as well, and make signoff may be making it in the ECO's lane
+# at the same time.
 GRADE_REFERENCE := $(GRADE_BUILD)/reference
-$(eval $(call patched_sources,$(GRADE_REFERENCE),$(GRADE_BUILD)/reference_keys,$(ECO_PATCHES)))
+$(eval $(call patched_sources,$(GRADE_REFERENCE),$(GRADE_BUILD)/reference_keys,$(RESPONSE_PATCHES)))
 
 .PHONY: grade-sources low-power-sources compare-pins compare-rtl
 grade-sources: $(GRADE_SOURCES)/patched
@@ -612,7 +615,6 @@ grade-sources: $(GRADE_SOURCES)/patched
 ifeq ($(LEVEL),rxeq_80)
 $(KEYS)/synth: | $(GRADE_SOURCES)/patched
 FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(GRADE_SOURCES)/rtl/rxeq_axi_slave.sv \
-  --replace rtl/rxeq_sequencer.sv=$(GRADE_SOURCES)/rtl/rxeq_sequencer.sv \
   --bench $(GRADE_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
 four-state: $(GRADE_SOURCES)/patched
 endif
@@ -647,8 +649,9 @@ COMPARED_DESIGN := $(if $(filter rxeq_lp,$(LEVEL)),low_power/design.json,grade/d
 compare-pins: $(COMPARED_BUILD)/views/rxeq.lef
 	$(call leased,1)$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
 
-# The ECO level's RTL and the level's, side by side on every bench run, with
-# every port compared in every cycle.
+# The reference RTL (release 1.2's for the grade, the ECO level's for the
+# revision) and the level's, side by side on every bench run, with every port
+# compared in every cycle.
 compare-rtl: $(COMPARED_REFERENCE)/patched $(COMPARED_SOURCES)/patched
 	$(call leased,4,3)$(PYTHON) scripts/compare_rtl.py --reference $(COMPARED_REFERENCE) --candidate $(COMPARED_SOURCES) \
 	  --design $(COMPARED_DESIGN) --work build/checks/$(notdir $(COMPARED_BUILD))/compare_rtl

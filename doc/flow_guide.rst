@@ -35,9 +35,9 @@ Levels
      - ``signoff/rxeq_eco.toml``
      - views/eco
    * - 80 MHz grade, ``rxeq_80``
-     - 1.3 with the AFE reset's init (not released)
+     - 1.3
      - ``LEVEL=rxeq_80``
-     - the base's RTL and bench with the ECO's patches and any of grade/
+     - the base's RTL and bench with the ECO's response patches and any of grade/
        (``make grade-sources``)
      - build/rxeq_80
      - ``signoff/rxeq_80.toml``
@@ -149,8 +149,8 @@ the tree on. With ``LEVEL=rxeq_80`` every other target works on the grade,
 and it adds two checks:
 
 - ``compare-pins`` compares the grade's abstract with release 1.1's.
-- ``compare-rtl`` runs the ECO level's RTL and the grade's on every bench
-  run and compares every port and each lane's error and decision registers and
+- ``compare-rtl`` runs release 1.2's RTL and the grade's on every bench run
+  and compares every port and each lane's error and decision registers and
   coefficient write port in every cycle.
 
 The low-power revision
@@ -180,7 +180,7 @@ Only then does the candidate become ``5_1_size.odb``; the stage's figures
 are in reports/5_1_size.txt and reports/5_1_size_sram_transitions.rst. With
 ``LEVEL=rxeq_lp`` every other target works on the revision, and
 ``compare-pins`` and ``compare-rtl`` compare it with release 1.1's abstract
-and the ECO level's RTL as for the grade. ``scripts/power_table.py`` sums
+and with the ECO level's RTL. ``scripts/power_table.py`` sums
 sign-off's power by instance group, and with two runs gives them side by
 side.
 
