@@ -264,8 +264,11 @@ multipliers:
 
 So pair p's decision is on the decision port in the cycle after edge
 18 p + 26 of its frame, and its error and decision are in every lane's
-registers from the same edge. The next frame's earliest FEXT read of pair 3's
-decision is at edge 72 + 12 = 84, four cycles later.
+registers from the same edge. Pair 3's decision, at edge 80, is first read
+in the next frame by pair 0's tap 64 (row 16), at edge 72 + 16 = 88, eight
+cycles later. The four cycles of margin in section "Budgets" belong to pair
+1's first FEXT read of pair 0's decision, at edge 18 + 12 = 30 against edge
+26.
 
 Samples and history
 -------------------
