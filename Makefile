@@ -6,14 +6,18 @@ SHELL := /bin/bash
 # LEVEL=eco builds the functional ECO of the AXI responses in a folder of its
 # own, starting from the base's final database. The base's stage rules are
 # left out there, so that no base stage can run in the ECO's folder.
-# LEVEL=rxeq_80 builds the 80 MHz speed grade from its own synthesis with the
-# base's stage rules, in a folder of its own, on 6 threads from the tree on.
+# LEVEL=rxeq_80 lays out the 80 MHz speed grade from its own synthesis with
+# the base's stage rules, in a folder of its own, on 6 threads from the tree
+# on. LEVEL=rxeq_80_eco adds the AFE reset's init to that layout as a
+# functional ECO, in a folder of its own again; its final database is the
+# grade that is signed off and handed off.
 # LEVEL=rxeq_lp builds the low-power revision of the 75 MHz block the same
 # way, with a sizing stage after detailed routing.
 LEVEL ?= base
 BASE_BUILD := build/rxeq
 ECO_BUILD := build/rxeq_eco
 GRADE_BUILD := build/rxeq_80
+GRADE_ECO_BUILD := build/rxeq_80_eco
 LOW_POWER_BUILD := build/rxeq_lp
 ifeq ($(LEVEL),eco)
 BUILD := $(ECO_BUILD)
@@ -21,13 +25,17 @@ endif
 ifeq ($(LEVEL),rxeq_80)
 BUILD := $(GRADE_BUILD)
 endif
+ifeq ($(LEVEL),rxeq_80_eco)
+BUILD := $(GRADE_ECO_BUILD)
+endif
 ifeq ($(LEVEL),rxeq_lp)
 BUILD := $(LOW_POWER_BUILD)
 endif
 BUILD ?= $(BASE_BUILD)
 LANES ?= 4
 PYTHON ?= python3
-LEVEL_DESIGNS := eco:eco/design.json rxeq_80:grade/design.json rxeq_lp:low_power/design.json
+LEVEL_DESIGNS := eco:eco/design.json rxeq_80:grade/layout.json rxeq_80_eco:grade/design.json \
+  rxeq_lp:low_power/design.json
 DESIGN_JSON := $(or $(patsubst $(LEVEL):%,%,$(filter $(LEVEL):%,$(LEVEL_DESIGNS))),design.json)
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGE_LEVELS := base rxeq_80 rxeq_lp
@@ -49,10 +57,13 @@ LEASE ?=
 MEMORY_POOL ?= 44
 leased = $(if $(LEASE),env LEASE_POOL=$(CURDIR)/build/memory LEASE_SIZE=$(MEMORY_POOL) $(LEASE) $(or $(2),1) \
   env LEASE_POOL=$(LEASE_POOL) LEASE_SIZE=$(LEASE_SIZE) $(LEASE) $(1) )
-ROUTE_THREADS := $(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),6,8)
-OPENROAD ?= $(call leased,4,3)openroad -exit -no_init -threads 4
-ROUTE_OPENROAD ?= $(call leased,$(ROUTE_THREADS),8)openroad -exit -no_init -threads $(ROUTE_THREADS)
-YOSYS ?= $(call leased,1,2)yosys -q
+ROUTE_THREADS := $(if $(filter rxeq_80 rxeq_80_eco rxeq_lp,$(LEVEL)),6,8)
+# The grade's ECO runs the flow's scripts with the grade's settings and
+# constraints (flow/setup.tcl reads LEVEL).
+FLOW_LEVEL := $(if $(filter rxeq_80_eco,$(LEVEL)),env LEVEL=rxeq_80 )
+OPENROAD ?= $(call leased,4,3)$(FLOW_LEVEL)openroad -exit -no_init -threads 4
+ROUTE_OPENROAD ?= $(call leased,$(ROUTE_THREADS),8)$(FLOW_LEVEL)openroad -exit -no_init -threads $(ROUTE_THREADS)
+YOSYS ?= $(call leased,1,2)$(FLOW_LEVEL)yosys -q
 
 TIMING_DRIVEN ?= 0
 
@@ -131,12 +142,13 @@ ci-function-eco: eco-sources
 	$(MAKE) --no-print-directory LEVEL=eco synth
 	signoff run signoff/rxeq_eco.toml --early $(ECO_BUILD)/1_synth.v --out build/signoff/ci-early-eco
 
-# The speed grade's lock, design and bench on its sources, its synthesis and
-# the sign-off's early run on that netlist
-ci-grade: grade-sources
+# The speed grade's lock, design and bench on its sources (the layout's with
+# the AFE reset's patches), their synthesis and the sign-off's early run on
+# that netlist. The grade's layout is not synthesized here.
+ci-grade: grade-eco-sources
 	signoff run signoff/rxeq_80.toml --only lock,design,bench --out build/signoff/ci-grade
-	$(MAKE) --no-print-directory LEVEL=rxeq_80 synth
-	signoff run signoff/rxeq_80.toml --early $(GRADE_BUILD)/1_synth.v --out build/signoff/ci-early-grade
+	$(MAKE) --no-print-directory LEVEL=rxeq_80_eco synth
+	signoff run signoff/rxeq_80.toml --early $(GRADE_ECO_BUILD)/1_synth.v --out build/signoff/ci-early-grade
 
 # The low-power revision's lock, design and bench on its sources, its
 # synthesis and the sign-off's early run on that netlist
@@ -452,15 +464,18 @@ COMMITTED_VIEWS := $(VIEWS)/rxeq.lef $(VIEW_MODELS) $(VIEW_SDC)
 views: $(VIEWS)/rxeq.gds $(VIEWS)/rxeq.lef $(VIEWS)/rxeq.v $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_SDC)
 
 # The ECO level's views and the speed grade's are kept apart from the
-# base's.
-COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),/$(LEVEL))
+# base's. The grade's are its ECO's; its layout's own views are not handed
+# off.
+COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80_eco,$(LEVEL)),/rxeq_80)$(if \
+  $(filter rxeq_lp,$(LEVEL)),/$(LEVEL))
 views-update: views
+	@$(if $(filter rxeq_80,$(LEVEL)),echo "make views-update: the grade's views are its ECO's (LEVEL=rxeq_80_eco)" >&2; exit 2)
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 check-views: views
 	$(call leased,8,6)$(PYTHON) scripts/check_views.py --build $(BUILD) --work $(CHECKS_WORK)/views \
-	  --constraints $(if $(filter rxeq_80,$(LEVEL)),rxeq_80,rxeq)
+	  --constraints $(if $(filter rxeq_80 rxeq_80_eco,$(LEVEL)),rxeq_80,rxeq)
 
 $(KEYS)/views: FORCE | $(BUILD)/6_final.odb $(SRAM_LIB)
 	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/views.tcl flow/corridors.tcl scripts/handoff_sdc.tcl \
@@ -497,6 +512,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # folder, so that the base's RTL and scripts still rebuild release 1.1
 # exactly.
 ECO_SOURCES := $(ECO_BUILD)/src
+GRADE_ECO_SOURCES := $(GRADE_ECO_BUILD)/src
 ECO_KEYS := $(ECO_BUILD)/keys
 RESPONSE_PATCHES := eco/axi_responses_rtl.patch eco/axi_responses_tb.patch eco/axi_responses_four_state.patch
 AFE_RESET_PATCHES := eco/afe_reset_rtl.patch eco/afe_reset_tb.patch
@@ -519,25 +535,35 @@ $(1)/patched: $(2)/keys/sources
 endef
 $(eval $(call patched_sources,$(ECO_SOURCES),$(ECO_BUILD),$(ECO_PATCHES)))
 
-.PHONY: eco-sources eco-level eco
+.PHONY: eco-sources eco-level eco grade-eco
 eco-sources: $(ECO_SOURCES)/patched
 
 # The ECO level from the base's final database, in a make of its own
 eco: final
 	$(MAKE) --no-print-directory LEVEL=eco eco-level
 
-ifeq ($(LEVEL),eco)
+# The grade's ECO from the grade's final database, each in a make of its own
+grade-eco:
+	$(MAKE) --no-print-directory LEVEL=rxeq_80 all
+	$(MAKE) --no-print-directory LEVEL=rxeq_80_eco eco-level
+
+# The ECO stages serve both ECOs. Each starts from its layout's final
+# database and synthesis, with its own patched sources. The grade's slave
+# already has the response registers, so its ECO adds the init alone.
+ifneq ($(filter eco rxeq_80_eco,$(LEVEL)),)
+ECO_START := $(if $(filter eco,$(LEVEL)),$(BASE_BUILD),$(GRADE_BUILD))
+ECO_LEVEL_SOURCES := $(if $(filter eco,$(LEVEL)),$(ECO_SOURCES),$(GRADE_ECO_SOURCES))
 ECO_SLAVE := $(ECO_SOURCES)/rtl/rxeq_axi_slave.sv
 ECO_STAGE_SCRIPTS := flow/eco_level.tcl flow/eco_electrical.tcl flow/eco_repair.tcl flow/scan.tcl flow/clocks.tcl flow/clock_tree.tcl \
   flow/corridors.tcl $(STAGE_SCRIPTS)
 
 eco-level: $(BUILD)/6_final.odb final_timing gds $(REPORTS)/6_final.png
 
-$(KEYS)/synth: | $(ECO_SOURCES)/patched
-FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(ECO_SLAVE) \
-  --replace rtl/rxeq_sequencer.sv=$(ECO_SOURCES)/rtl/rxeq_sequencer.sv \
-  --bench $(ECO_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
-four-state: $(ECO_SOURCES)/patched
+$(KEYS)/synth: | $(ECO_LEVEL_SOURCES)/patched
+FOUR_STATE_ARGS := --replace rtl/rxeq_axi_slave.sv=$(ECO_LEVEL_SOURCES)/rtl/rxeq_axi_slave.sv \
+  --replace rtl/rxeq_sequencer.sv=$(ECO_LEVEL_SOURCES)/rtl/rxeq_sequencer.sv \
+  --bench $(ECO_LEVEL_SOURCES)/tests/four_state/rxeq_four_state_tb.sv
+four-state: $(ECO_LEVEL_SOURCES)/patched
 
 # The response logic alone, mapped as the full synthesis maps it. Its cells
 # are the ones that the ECO adds.
@@ -547,31 +573,32 @@ $(BUILD)/eco_slave.json: $(KEYS)/eco_slave
 	@mkdir -p $(LOGS)
 	ECO_SLAVE=$(ECO_SLAVE) ECO_CELLS_JSON=$@ $(YOSYS) -l $(LOGS)/eco_slave.log -c flow/eco_synth.tcl
 
-# The new registers are the flops that the patched netlist has and the base's
-# has not. The sequencer's, which holds the AFE reset's level from the last
-# edge, is added by its own rule in flow/eco_level.tcl; the rest are the
-# slave's, with their decode.
+# The new registers are the flops that the patched netlist has and the
+# layout's has not. The sequencer's, which holds the AFE reset's level from
+# the last edge, is added by its own rule in flow/eco_level.tcl; the rest are
+# the slave's, with their decode (the ECO level's alone).
 ECO_ELSEWHERE := sequencer.afe_running_last_reg
-$(KEYS)/eco_cells: FORCE | $(BUILD)/eco_slave.json $(BUILD)/1_synth.v
-	$(call update_key,$(BASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/eco_slave.json scripts/eco_cells.py,$(ECO_ELSEWHERE))
+ECO_SLAVE_NETLIST := $(if $(filter eco,$(LEVEL)),$(BUILD)/eco_slave.json)
+$(KEYS)/eco_cells: FORCE | $(ECO_SLAVE_NETLIST) $(BUILD)/1_synth.v
+	$(call update_key,$(ECO_START)/1_synth.v $(BUILD)/1_synth.v $(ECO_SLAVE_NETLIST) scripts/eco_cells.py,$(ECO_ELSEWHERE))
 $(BUILD)/eco_cells.tcl: $(KEYS)/eco_cells
-	$(PYTHON) scripts/eco_cells.py --base $(BASE_BUILD)/1_synth.v --patched $(BUILD)/1_synth.v \
-	  --slave $(BUILD)/eco_slave.json $(foreach flop,$(ECO_ELSEWHERE),--elsewhere $(flop)) --out $@
+	$(PYTHON) scripts/eco_cells.py --base $(ECO_START)/1_synth.v --patched $(BUILD)/1_synth.v \
+	  $(if $(ECO_SLAVE_NETLIST),--slave $(ECO_SLAVE_NETLIST)) $(foreach flop,$(ECO_ELSEWHERE),--elsewhere $(flop)) --out $@
 
 $(KEYS)/eco_netlist: FORCE | $(BUILD)/eco_cells.tcl $(SRAM_LIB) $(SRAM_FAST_LIB)
-	$(call update_key,$(BASE_BUILD)/6_final.odb $(BUILD)/eco_cells.tcl $(ECO_STAGE_SCRIPTS),)
+	$(call update_key,$(ECO_START)/6_final.odb $(BUILD)/eco_cells.tcl $(ECO_STAGE_SCRIPTS),)
 $(BUILD)/eco_1_netlist.odb: $(KEYS)/eco_netlist
 	@mkdir -p $(LOGS) $(REPORTS)
-	ECO_STEP=netlist ECO_BASE=$(BASE_BUILD)/6_final.odb /usr/bin/time -f "time eco netlist %e s, peak %M kB" $(OPENROAD) \
+	ECO_STEP=netlist ECO_BASE=$(ECO_START)/6_final.odb /usr/bin/time -f "time eco netlist %e s, peak %M kB" $(OPENROAD) \
 	  flow/eco_level.tcl 2>&1 | tee $(LOGS)/eco_1_netlist.log
 
 # Sign-off's equivalence on the ECO's netlist, before any layout work.
 $(REPORTS)/eco_1_equiv.txt: $(BUILD)/eco_1_netlist.odb $(BUILD)/1_synth.v
-	signoff run signoff/rxeq_eco.toml --only equiv -D database=eco_1_netlist --out build/signoff/rxeq_eco-netlist
+	signoff run $(SIGNOFF_CONFIG) --only equiv -D database=eco_1_netlist --out build/signoff/$(SIGNOFF_NAME)-netlist
 	$(PYTHON) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"].get("equiv", {}); \
 	  print("equiv", check.get("status")); [print(" ", item["name"], item["status"], item.get("text", "")) \
 	  for item in check.get("items", [])]; sys.exit(check.get("status") != "pass")' \
-	  build/signoff/rxeq_eco-netlist/report.json > $@.new
+	  build/signoff/$(SIGNOFF_NAME)-netlist/report.json > $@.new
 	mv $@.new $@
 
 $(KEYS)/eco_place: FORCE | $(BUILD)/eco_1_netlist.odb
@@ -593,24 +620,27 @@ $(REPORTS)/6_final.png: $(KEYS)/eco_image
 endif
 
 # SPEED GRADE
-# The 80 MHz grade has release 1.2's function: the base's sources with the
-# response patches, then the grade's own, copied into its build folder as the
-# ECO level's are. It is laid out from its own synthesis by the base's stage
-# rules. It does not carry the AFE reset's patch: with it, the grade's tree
-# stage missed two of its limits (run 020).
+# The 80 MHz grade has the ECO level's function. It is laid out from release
+# 1.2's function, the base's sources with the response patches and then the
+# grade's own (grade/layout.json), by the base's stage rules; that layout is
+# release 1.3. The AFE reset's init is then added by the ECO stages on its
+# final database, with the AFE reset's patches on top of the same sources
+# (grade/design.json). Laid out from its own synthesis with the init, the
+# grade's tree stage missed two of its limits (run 020).
 GRADE_SOURCES := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(RESPONSE_PATCHES) $(sort $(wildcard grade/*.patch))
 $(eval $(call patched_sources,$(GRADE_SOURCES),$(GRADE_BUILD),$(GRADE_PATCHES)))
+$(eval $(call patched_sources,$(GRADE_ECO_SOURCES),$(GRADE_ECO_BUILD),$(GRADE_PATCHES) $(AFE_RESET_PATCHES)))
 
-# Release 1.2's sources once more, in the grade's folder, for the port
-# comparison. The ECO level's copy is not used, since it carries the AFE
-# reset's patch as well, and make signoff may be making it in the ECO's lane
-# at the same time.
+# The ECO level's sources once more, in the grade's folder, for the RTL
+# comparison. The ECO level's own copy is not used, since make signoff may
+# be making it in the ECO's lane at the same time.
 GRADE_REFERENCE := $(GRADE_BUILD)/reference
-$(eval $(call patched_sources,$(GRADE_REFERENCE),$(GRADE_BUILD)/reference_keys,$(RESPONSE_PATCHES)))
+$(eval $(call patched_sources,$(GRADE_REFERENCE),$(GRADE_BUILD)/reference_keys,$(ECO_PATCHES)))
 
-.PHONY: grade-sources low-power-sources compare-pins compare-rtl
+.PHONY: grade-sources grade-eco-sources low-power-sources compare-pins compare-rtl
 grade-sources: $(GRADE_SOURCES)/patched
+grade-eco-sources: $(GRADE_ECO_SOURCES)/patched
 
 ifeq ($(LEVEL),rxeq_80)
 $(KEYS)/synth: | $(GRADE_SOURCES)/patched
@@ -642,15 +672,14 @@ endif
 # The grade's and the revision's abstracts carry the base's pins on the same
 # layers at the same positions, so that either drops into the chip floorplan
 # in place of the 75 MHz block.
-COMPARED_SOURCES := $(if $(filter rxeq_lp,$(LEVEL)),$(LOW_POWER_SOURCES),$(GRADE_SOURCES))
+COMPARED_SOURCES := $(if $(filter rxeq_lp,$(LEVEL)),$(LOW_POWER_SOURCES),$(GRADE_ECO_SOURCES))
 COMPARED_REFERENCE := $(if $(filter rxeq_lp,$(LEVEL)),$(LOW_POWER_REFERENCE),$(GRADE_REFERENCE))
-COMPARED_BUILD := $(if $(filter rxeq_lp,$(LEVEL)),$(LOW_POWER_BUILD),$(GRADE_BUILD))
+COMPARED_BUILD := $(if $(filter rxeq_lp,$(LEVEL)),$(LOW_POWER_BUILD),$(GRADE_ECO_BUILD))
 COMPARED_DESIGN := $(if $(filter rxeq_lp,$(LEVEL)),low_power/design.json,grade/design.json)
 compare-pins: $(COMPARED_BUILD)/views/rxeq.lef
 	$(call leased,1)$(PYTHON) scripts/compare_pins.py views/rxeq.lef $<
 
-# The reference RTL (release 1.2's for the grade, the ECO level's for the
-# revision) and the level's, side by side on every bench run, with every port
+# The reference RTL (the ECO level's, for the grade and for the revision) and the level's, side by side on every bench run, with every port
 # compared in every cycle.
 compare-rtl: $(COMPARED_REFERENCE)/patched $(COMPARED_SOURCES)/patched
 	$(call leased,4,3)$(PYTHON) scripts/compare_rtl.py --reference $(COMPARED_REFERENCE) --candidate $(COMPARED_SOURCES) \
@@ -668,7 +697,8 @@ compare-rtl: $(COMPARED_REFERENCE)/patched $(COMPARED_SOURCES)/patched
 # never keep more busy. Sign-off records its figures under a lock, one row
 # set per configuration, so the sign-offs may overlap. Each lane logs to its
 # level's logs folder.
-SIGNOFF_NAME := $(if $(filter eco,$(LEVEL)),rxeq_eco,$(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),$(LEVEL),rxeq))
+SIGNOFF_NAME := $(if $(filter eco,$(LEVEL)),rxeq_eco,$(if $(filter rxeq_80 rxeq_80_eco,$(LEVEL)),rxeq_80,$(if \
+  $(filter rxeq_lp,$(LEVEL)),rxeq_lp,rxeq)))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
@@ -686,25 +716,31 @@ SIGNOFF_MEMORY ?= 11
 SIGNOFF_SLOTS ?= 2
 signoff_slot = $(if $(LEASE),env LEASE_POOL=$(CURDIR)/build/signoff_slots LEASE_SIZE=$(SIGNOFF_SLOTS) $(LEASE) 1 \
   env LEASE_POOL=$(LEASE_POOL) LEASE_SIZE=$(LEASE_SIZE) )
-CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),/$(LEVEL))
-SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,check) scan-shift four-state hold-share check-views \
-  $(if $(filter rxeq_80 rxeq_lp,$(LEVEL)),compare-pins compare-rtl)
+CHECKS_WORK := build/checks$(if $(filter eco,$(LEVEL)),/eco)$(if $(filter rxeq_80 rxeq_80_eco,$(LEVEL)),/rxeq_80)$(if \
+  $(filter rxeq_lp,$(LEVEL)),/rxeq_lp)
+# The grade's floorplan check runs on its layout, in the layout's make.
+SIDE_CHECKS := $(if $(filter eco,$(LEVEL)),,$(if $(filter rxeq_80_eco,$(LEVEL)),grade-check,check)) scan-shift four-state \
+  hold-share check-views $(if $(filter rxeq_80_eco rxeq_lp,$(LEVEL)),compare-pins compare-rtl)
 RUN_CHECKS := clock-checks sram-transitions
-LANE_BUILD := $(if $(filter eco,$(LEVEL)),eco-level views,all views)
-LANE_LOGS := $(BASE_BUILD)/logs $(ECO_BUILD)/logs $(GRADE_BUILD)/logs $(LOW_POWER_BUILD)/logs
+LANE_BUILD := $(if $(filter eco,$(LEVEL)),eco-level views,$(if $(filter rxeq_80_eco,$(LEVEL)),grade-eco views,all views))
+LANE_LOGS := $(BASE_BUILD)/logs $(ECO_BUILD)/logs $(GRADE_BUILD)/logs $(GRADE_ECO_BUILD)/logs $(LOW_POWER_BUILD)/logs
+# The grade's lane is its ECO's, which builds the grade's layout first.
+LANE_LEVELS := rxeq_80:rxeq_80_eco rxeq_lp:rxeq_lp
+.PHONY: grade-check
+grade-check:
+	$(MAKE) --no-print-directory LEVEL=rxeq_80 check
 .PHONY: signoff-run signoff-release side-checks run-checks signoff-lane
 SIGNOFF_LEVELS ?= base eco rxeq_80 rxeq_lp
-SIGNOFF_LEVEL_BUILDS := base:$(BASE_BUILD) eco:$(ECO_BUILD) rxeq_80:$(GRADE_BUILD) rxeq_lp:$(LOW_POWER_BUILD)
+SIGNOFF_LEVEL_BUILDS := base:$(BASE_BUILD) eco:$(ECO_BUILD) rxeq_80:$(GRADE_ECO_BUILD) rxeq_lp:$(LOW_POWER_BUILD)
 level_build = $(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_LEVEL_BUILDS)))
 signoff:
 	@$(if $(filter-out base eco rxeq_80 rxeq_lp,$(SIGNOFF_LEVELS)),echo "make signoff: unknown levels \
 	  $(filter-out base eco rxeq_80 rxeq_lp,$(SIGNOFF_LEVELS))" >&2; exit 2;) \
 	mkdir -p $(LANE_LOGS); status=0; lanes=""; \
 	export LEASE=$(CURDIR)/scripts/lease.sh LEASE_POOL=$(CURDIR)/build/threads LEASE_SIZE=$(SIGNOFF_POOL); \
-	for level in $(filter rxeq_80 rxeq_lp,$(SIGNOFF_LEVELS)); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level signoff-lane > build/$$level/logs/signoff_lane.log 2>&1 & \
-	  lanes="$$lanes $$!"; \
-	done; \
+	$(foreach level,$(filter rxeq_80 rxeq_lp,$(SIGNOFF_LEVELS)),\
+	  $(MAKE) --no-print-directory LEVEL=$(patsubst $(level):%,%,$(filter $(level):%,$(LANE_LEVELS))) signoff-lane \
+	    > $(call level_build,$(level))/logs/signoff_lane.log 2>&1 & lanes="$$lanes $$!";) \
 	if [ -n "$(filter base eco,$(SIGNOFF_LEVELS))" ]; then \
 	  if $(MAKE) --no-print-directory all > $(BASE_BUILD)/logs/signoff_build.log 2>&1; then \
 	    $(if $(filter eco,$(SIGNOFF_LEVELS)),$(MAKE) --no-print-directory LEVEL=eco signoff-lane \

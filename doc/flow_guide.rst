@@ -35,11 +35,12 @@ Levels
      - ``signoff/rxeq_eco.toml``
      - views/eco
    * - 80 MHz grade, ``rxeq_80``
-     - 1.3
-     - ``LEVEL=rxeq_80``
-     - the base's RTL and bench with the ECO's response patches and any of grade/
-       (``make grade-sources``)
-     - build/rxeq_80
+     - 1.3's layout with the AFE reset's init (not released)
+     - ``LEVEL=rxeq_80`` (layout), ``LEVEL=rxeq_80_eco`` (the init's ECO)
+     - layout: the base's RTL and bench with the ECO's response patches and
+       any of grade/ (``make grade-sources``); the grade: those with the AFE
+       reset's patches (``make grade-eco-sources``)
+     - build/rxeq_80, build/rxeq_80_eco
      - ``signoff/rxeq_80.toml``
      - views/rxeq_80
    * - low-power revision, ``rxeq_lp``
@@ -89,8 +90,9 @@ Lanes, thread pool and sign-off slots
 
 ``make signoff`` runs a lane for each level of ``SIGNOFF_LEVELS`` (base,
 eco, rxeq_80 and rxeq_lp by default). The grade and the low-power revision
-are built from their first stage beside the base, and the ECO level once
-the base's final database is built. Each lane builds its level and its
+are built from their first stage beside the base (the grade's lane builds
+its layout and then its ECO, ``make LEVEL=rxeq_80_eco signoff-lane``), and
+the ECO level once the base's final database is built. Each lane builds its level and its
 views, then runs its sign-off beside its side checks, and the clock and
 SRAM checks after it. With ``SIGNOFF_RELEASE=1`` a lane whose sign-off and
 checks all passed then runs ``signoff run --release`` into
@@ -143,15 +145,26 @@ the project checks) works on the ECO level.
 The 80 MHz grade
 ----------------
 
-``make LEVEL=rxeq_80`` builds the grade alone into build/rxeq_80 from its
-own sources (``make grade-sources``), on 4 threads to placement and 6 from
-the tree on. With ``LEVEL=rxeq_80`` every other target works on the grade,
-and it adds two checks:
+``make LEVEL=rxeq_80`` lays out the grade alone into build/rxeq_80 from
+its layout sources (``make grade-sources``, listed in grade/layout.json),
+on 4 threads to placement and 6 from the tree on; that layout is release
+1.3's. ``make LEVEL=rxeq_80_eco eco-level`` then adds the AFE reset's init
+by the ECO level's steps into build/rxeq_80_eco, from the layout's final
+database and the synthesis of the grade's sources (``make
+grade-eco-sources``, listed in grade/design.json): eco_cells.py gets no
+slave netlist, since the grade's slave already has the response registers,
+and the stage adds the init's register and gate alone. Its tool sessions
+run with ``LEVEL=rxeq_80``, so the flow scripts take the grade's settings
+and constraints, and its routing runs on 6 threads. ``make grade-eco``
+runs both. With ``LEVEL=rxeq_80_eco`` every other target (views,
+views-update into views/rxeq_80, sign-off, the project checks) works on the
+grade; the floorplan check runs on the layout (``grade-check``), and two
+checks are added:
 
 - ``compare-pins`` compares the grade's abstract with release 1.1's.
-- ``compare-rtl`` runs release 1.2's RTL and the grade's on every bench run
-  and compares every port and each lane's error and decision registers and
-  coefficient write port in every cycle.
+- ``compare-rtl`` runs the ECO level's RTL and the grade's on every bench
+  run and compares every port and each lane's error and decision registers
+  and coefficient write port in every cycle.
 
 The low-power revision
 ----------------------
@@ -223,8 +236,9 @@ make ci
 - the same sign-off groups and the four-state check of the ECO level on the
   patched sources, a synthesis of the patched RTL and ``signoff run
   --early`` on that netlist
-- the speed grade's lock, design and bench on its sources, its synthesis
-  and ``signoff run --early`` on that netlist
+- the speed grade's lock, design and bench on its sources (with the AFE
+  reset's patches), their synthesis and ``signoff run --early`` on that
+  netlist
 - the same for the low-power revision
 - the flow through detailed placement, the floorplan and scan check script,
   and ``signoff run --early`` on the placed database
@@ -391,8 +405,8 @@ Repository layout
        bench patches) and the AFE reset's init (RTL and bench patches), the
        ECO level's design description
    * - grade/
-     - the 80 MHz speed grade's design description (and any RTL patch of
-       its own)
+     - the 80 MHz speed grade's design descriptions, of its layout's sources
+       and of its own (and any RTL patch of its own)
    * - views/
      - generated hand-off abstract, timing models and SDC; the ECO level's
        in views/eco, the 80 MHz grade's in views/rxeq_80

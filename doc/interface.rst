@@ -357,11 +357,6 @@ Resets
        working, and COEF reads are answered once init has ended, while
        afe_rst_n is still low.
 
-Releases 1.1 to 1.3 start init again on every core_clk edge for as long as
-the core side sees afe_rst_n low, so there init ends 256 cycles after the
-release, STATUS.INIT_BUSY reads 1 throughout the reset, and a COEF read, with
-every read behind it, waits until init ends.
-
 The core_rst_n minimum covers the AFE side's two-flop synchronizer and its
 flush (three afe_clk cycles) with one cycle to spare, and gives an outside
 AXI master more than ten axi_clk_out edges with the reset low. The afe_rst_n

@@ -9,6 +9,20 @@ functional ECO on the base's routed database. The 80 MHz speed grade,
 builder's clock tree. The newest release comes first, and every figure
 names the run that measured it.
 
+After release 1.3: the AFE reset's init (not released)
+------------------------------------------------------
+
+Main now starts init once per AFE reset, on the first core_clk edge at which
+the core side sees afe_rst_n low, at the ECO level and in the 80 MHz grade
+(specification, section "Functional ECO: AFE reset init"). No release
+carries the change yet. Releases 1.1 to 1.3 start init again on every
+core_clk edge for as long as the core side sees afe_rst_n low: there init
+ends 256 cycles after the release, STATUS.INIT_BUSY reads 1 throughout the
+reset, and a COEF read, with every read behind it, waits until init ends,
+however long the AFE is held in reset. Run records "Run 020: the AFE
+reset's init on the ECO level" and "Run 021: the AFE reset's init on the
+80 MHz grade" give the builds.
+
 Release 1.3: the 80 MHz grade
 -----------------------------
 

@@ -447,9 +447,11 @@ core_rst_n clears it for one cycle when it sees the reset fall and again when
 it sees it rise, and it runs in between, so axi_clk_out keeps running during
 a core reset and has a fixed phase after it.
 
-A core reset, or an AFE reset seen by the core side, starts init. An AFE reset
-also clears the AFE side's lock, so the equalizer starts blind again on the new
-phase. The minimum lengths and the state after each reset are in the interface
+A core reset starts init. An AFE reset starts it once, on the first core_clk
+edge at which the core side sees it, however long afe_rst_n stays low, so init
+ends and the register interface answers while the AFE is still held in reset.
+An AFE reset also clears the AFE side's lock, so the equalizer starts blind
+again on the new phase. The minimum lengths and the state after each reset are in the interface
 specification.
 
 Test modes
@@ -942,7 +944,9 @@ Nothing else may change. The ECO configuration's frozen table starts from
 the base's final database and keeps its ports, placement, pins, pin order
 and outline. The removed tie cells are its only exceptions. The clock tree
 is not kept, because the new registers are new sinks of three of its
-leaves. The goals follow from the patch:
+leaves. The goals of the responses alone, which release 1.2 met, follow
+from the patch; the ECO level's goals at this commit, with the init, are in
+section "Functional ECO: AFE reset init":
 
 .. list-table::
    :header-rows: 1
@@ -967,26 +971,117 @@ leaves. The goals follow from the patch:
        clear its spacing to the new ones: 25 on run 014's layout, a count
        measured there and not derived
 
+Functional ECO: AFE reset init
+------------------------------
+
+The second functional ECO starts init once per AFE reset, so that init ends,
+and a COEF read and every read behind it are answered, while the AFE is
+still held in reset (interface specification, section "Resets"). The patch
+(``eco/afe_reset_rtl.patch``) gives the sequencer one register,
+``afe_running_last``, which holds the synchronized afe_rst_n from the last
+edge, and starts init where the flush level is high and that register is
+high: on the first edge at which the core side sees the reset. The FIFO's
+flush keeps the level. The bench patch (``eco/afe_reset_tb.patch``) adds
+three AFE resets of 2,200 core_clk cycles to the run test=reset_afe, each
+with a COEF read and a STATUS read behind it that must be answered while
+afe_rst_n is low.
+
+The ECO level carries both patches on release 1.1's final database, in one
+stage. The response cells are added as above. For the init:
+
+- The base computes init's start in one cell that reads both the CTRL.INIT
+  request register (``cfg_init_reg``) and the flush level, the inverted
+  output of the AFE reset's synchronizer. The stage finds that cell through
+  buffers and stops unless exactly one cell reads both. An and2 gate
+  (``eco_afe_gate``) then takes the flush level and the new register's
+  output and drives that cell's flush input, which is the patched function.
+- The new register takes its D from the synchronizer's output and shares
+  clock leaf, reset, scan enable and scan chain with the nearest sequencer
+  register that has ``sequencer.init_done_reg``'s clock gates (none) and
+  reset source and whose leaf has room, as the response registers do.
+- Equivalence, legalization, the repair and the routing of changed nets are
+  those of the responses, in the same steps.
+
+The 80 MHz grade carries the same two patches on the same stage, started
+from its layout's final database (section "Speed grade: 80 MHz";
+``make LEVEL=rxeq_80_eco``). Its slave already has the response registers,
+so ``scripts/eco_cells.py``, given no slave netlist, lists no cells, and the
+stage adds the init's register and gate alone.
+
+The ECO level's goals, both patches together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - 46
+     - the responses' 44, the init's register and its gate
+   * - cells removed
+     - 4
+     - the responses' tie cells
+   * - cells moved, cells resized
+     - 0
+     - no base cell may change
+   * - nets rerouted
+     - 111 at most
+     - the responses' 75 and the init's 8 (its register's clock leaf, D,
+       reset, scan enable and scan input, its output, the flush level and
+       the gate's output): 83 that the new cells touch; and the neighbouring
+       nets whose wires the router moves to clear its spacing to them: 28 on
+       run 020's layout, a count measured there and not derived
+
+The grade's goals, the init alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - 2
+     - the init's register and its gate
+   * - cells removed, moved, resized
+     - 0
+     - no layout cell may change
+   * - nets rerouted
+     - 8 at most
+     - the init's 8, as on the ECO level; the neighbouring nets whose wires
+       the router moves are not yet measured on the grade's layout, and the
+       goal allows none of them
+
 Speed grade: 80 MHz
 -------------------
 
 Release 1.3 adds a faster grade of the block, ``rxeq_80``, with core_clk at
 80 MHz (12.5 ns). Four lanes at 72 cycles a symbol then carry 1.111 Mbaud
-where the 75 MHz block carries 1.042 Mbaud. The grade has release 1.2's
+where the 75 MHz block carries 1.042 Mbaud. The grade has the ECO level's
 function and pins, and drops into the chip floorplan in place of the 75 MHz
 block, so its outline, macro placement, pin positions and layers and supply
-grid are the base's. The base and the ECO level keep building bit for bit.
+grid are the base's. The base keeps building bit for bit. The grade's layout
+is release 1.3's, made from release 1.2's function; the AFE reset's init is
+added to its final database by the ECO stage (section "Functional ECO: AFE
+reset init"), since a layout made from sources with the init missed two of
+the tree stage's limits (run 020).
 
-- The grade's sources are release 1.2's, made as the ECO level's are: the
-  base's RTL and bench with the patches of ``eco/`` applied to a copy in
-  ``build/rxeq_80/src`` (``make grade-sources``), then any patch of its own
-  in ``grade/``. Its design JSON (``grade/design.json``) sets core_clk to
-  12.5 ns, so every bench run and the workload's activity are at 80 MHz.
+- The grade's layout sources are release 1.2's, made as the ECO level's
+  are: the base's RTL and bench with the response patches of ``eco/``
+  applied to a copy in ``build/rxeq_80/src`` (``make grade-sources``), then
+  any patch of its own in ``grade/``, listed in ``grade/layout.json``. The
+  grade's sources, which its sign-off judges, add the AFE reset's patches in
+  ``build/rxeq_80_eco/src`` (``make grade-eco-sources``), listed in
+  ``grade/design.json``. Both JSONs set core_clk to 12.5 ns, so every bench
+  run and the workload's activity are at 80 MHz.
 - Its SDCs set the period and source the base's (``constraints/rxeq_80_*.sdc``).
   The base's SDCs take the period from a variable that defaults to 13.333
   ns, and their hand-off copies are unchanged byte for byte.
 - The grade is laid out from its own synthesis by the base's stage rules
-  (``make LEVEL=rxeq_80``). Each flow setting of its own is chosen by level
+  (``make LEVEL=rxeq_80``), and the ECO stage takes that layout on in
+  ``build/rxeq_80_eco`` (``make LEVEL=rxeq_80_eco``, or ``make grade-eco``
+  for both). Each flow setting of its own is chosen by level
   in the flow scripts, with the base's as the default, and the stage keys
   carry the scripts, so no base stage changes.
 
@@ -995,7 +1090,7 @@ skew schedule cannot close. Such a change would be a patch in ``grade/``,
 naming the path and its slack, that may retime registers or restructure
 logic within the present stages and must not move any cycle at the ports,
 the 72-cycle frame or the 9-cycle adaptation delay. ``make LEVEL=rxeq_80
-compare-rtl`` runs release 1.2's RTL and the grade's on every bench run and
+compare-rtl`` runs the ECO level's RTL and the grade's on every bench run and
 compares every port in every cycle, and with them each lane's error and
 decision registers and its coefficient RAM's write port, the points at which
 the adaptation delay is fixed; the grade's sign-off keeps the base's planted
@@ -1057,8 +1152,9 @@ The grade's own flow settings are these.
 Low-power revision
 ------------------
 
-Release 1.4 adds a low-power revision of the 75 MHz block, ``rxeq_lp``, for
-the chip's next revision. It has release 1.2's function and pins at
+The low-power revision of the 75 MHz block, ``rxeq_lp``, is planned for the
+chip's next revision and is unfinished: no run of it has been signed off or
+has shown its power goal met. It has the ECO level's function and pins at
 core_clk 13.333 ns, and drops into the chip floorplan in place of the
 75 MHz block, so its outline, macro placement, pin positions and layers and
 supply grid are the base's. Its power at the workload must be at most
@@ -1067,7 +1163,7 @@ func, tt, each SRAM at 6 mW). Release 1.2 draws 140.2 mW there (run 018).
 The SRAMs take 47.8 mW of it, so the standard cells and the clock tree must
 drop from 92.4 mW to 82.2 mW, by 11%. Every other target is the base's.
 
-- The sources are release 1.2's, made as the grade's are: the base's RTL
+- The sources are the ECO level's, made as the grade's are: the base's RTL
   and bench with the patches of ``eco/``, then the power patch of
   ``low_power/``, in a copy in ``build/rxeq_lp/src``
   (``make low-power-sources``). Its design JSON sets the ECO level's twelve
@@ -1076,7 +1172,7 @@ drop from 92.4 mW to 82.2 mW, by 11%. Every other target is the base's.
   (``make LEVEL=rxeq_lp``). Its own flow settings are chosen by level, with
   the base's as the default, so no other level changes.
 - No cycle at the ports moves, nor the 72-cycle frame or the 9-cycle
-  adaptation delay. ``make LEVEL=rxeq_lp compare-rtl`` runs release 1.2's
+  adaptation delay. ``make LEVEL=rxeq_lp compare-rtl`` runs the ECO level's
   RTL and the revision's side by side on every bench run and compares every
   port and lane point in every cycle, and the revision's sign-off keeps the
   base's planted faults on its sources.

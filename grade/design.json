@@ -1,19 +1,19 @@
 {
   "top": "rxeq",
   "files": [
-    "build/rxeq_80/src/rtl/rxeq_sync.sv",
-    "build/rxeq_80/src/rtl/rxeq_reset_sync.sv",
-    "build/rxeq_80/src/rtl/rxeq_clock_gate.sv",
-    "build/rxeq_80/src/rtl/rxeq_sram.sv",
-    "build/rxeq_80/src/rtl/rxeq_clock_unit.sv",
-    "build/rxeq_80/src/rtl/rxeq_afe_fifo.sv",
-    "build/rxeq_80/src/rtl/rxeq_axi_slave.sv",
-    "build/rxeq_80/src/rtl/rxeq_regs.sv",
-    "build/rxeq_80/src/rtl/rxeq_cmul3.sv",
-    "build/rxeq_80/src/rtl/rxeq_lane.sv",
-    "build/rxeq_80/src/rtl/rxeq_sequencer.sv",
-    "build/rxeq_80/src/rtl/rxeq_combiner.sv",
-    "build/rxeq_80/src/rtl/rxeq.sv"
+    "build/rxeq_80_eco/src/rtl/rxeq_sync.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_reset_sync.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_clock_gate.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_sram.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_clock_unit.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_afe_fifo.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_axi_slave.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_regs.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_cmul3.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_lane.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_sequencer.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq_combiner.sv",
+    "build/rxeq_80_eco/src/rtl/rxeq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,10 +43,10 @@
   "bench": {
     "top": "rxeq_tb",
     "files": [
-      "build/rxeq_80/src/tb/rxeq_tb.sv"
+      "build/rxeq_80_eco/src/tb/rxeq_tb.sv"
     ],
     "inc": [
-      "build/rxeq_80/src/tb"
+      "build/rxeq_80_eco/src/tb"
     ],
     "data": [
       "tests/cases"

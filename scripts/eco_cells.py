@@ -43,7 +43,8 @@ def main():
     parser = argparse.ArgumentParser(description="Cells of the new registers and their decode, for the ECO stage.")
     parser.add_argument("--base", required=True, help="the base's synthesized netlist")
     parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
-    parser.add_argument("--slave", required=True, help="JSON netlist of the patched slave alone")
+    parser.add_argument("--slave", help="JSON netlist of the patched slave alone; left out where the patch adds no "
+                        "flop to the slave, as on the speed grade, whose slave already has the response registers")
     parser.add_argument("--out", required=True, help="Tcl file of cells and connections")
     parser.add_argument("--elsewhere", action="append", default=[], metavar="FLOP",
                         help="a new flop outside the slave, which the ECO stage adds by a rule of its own")
@@ -59,6 +60,15 @@ def main():
     lost = sorted(base - patched)
     if lost:
         raise EcoError(f"the patch removes flops {lost[:5]}, which the ECO stage cannot do")
+    if not args.slave:
+        # Every new flop is then added by its own rule in the ECO stage.
+        if new_flops:
+            raise EcoError(f"new flops {new_flops[:5]} need the slave's netlist (--slave)")
+        if not elsewhere:
+            raise EcoError("the patched netlist has no new flops")
+        write_cells(args.out, [], elsewhere, [], [])
+        print(f"eco_cells: 0 new flops of the slave, {len(elsewhere)} elsewhere, 0 decode cells")
+        return
     if not new_flops:
         raise EcoError("the patched netlist has no new flops")
 
@@ -157,11 +167,7 @@ def main():
                 else:
                     net_names[bit] = ["net", f"eco_net_{len(net_names) + 1}"]
 
-    lines = ["# Written by scripts/eco_cells.py from the patched slave's synthesis. Do not edit.",
-             f"set eco_new_registers {{{' '.join('{' + database_name(flop) + '}' for flop in new_flops)}}}",
-             f"set eco_elsewhere {{{' '.join('{' + database_name(flop) + '}' for flop in sorted(elsewhere))}}}",
-             f"set eco_outputs {{{' '.join('{' + port + '} {' + flop + '}' for port, flop in outputs)}}}",
-             "set eco_cells {"]
+    cell_lines = []
     for name in sorted(chosen, key=lambda item: cell_names[item]):
         cell = cells[name]
         pins = []
@@ -172,11 +178,19 @@ def main():
             bit = bits[0]
             target = boundary.get(bit) or net_names[bit]
             pins.append(f"{pin} {{{' '.join('{' + part + '}' for part in target)}}}")
-        lines.append(f"  {{{{{cell_names[name]}}} {cell['type']} {{{' '.join(pins)}}}}}")
-    lines.append("}")
-    Path(args.out).write_text("\n".join(lines) + "\n")
+        cell_lines.append(f"  {{{{{cell_names[name]}}} {cell['type']} {{{' '.join(pins)}}}}}")
+    write_cells(args.out, new_flops, elsewhere, outputs, cell_lines)
     print(f"eco_cells: {len(new_flops)} new flops, {len(chosen) - len(new_flops)} decode cells, "
           f"{len(set(tuple(item) for item in boundary.values()))} boundary signals")
+
+
+def write_cells(path, new_flops, elsewhere, outputs, cell_lines):
+    lines = ["# Written by scripts/eco_cells.py from the patched slave's synthesis. Do not edit.",
+             f"set eco_new_registers {{{' '.join('{' + database_name(flop) + '}' for flop in new_flops)}}}",
+             f"set eco_elsewhere {{{' '.join('{' + database_name(flop) + '}' for flop in sorted(elsewhere))}}}",
+             f"set eco_outputs {{{' '.join('{' + port + '} {' + flop + '}' for port, flop in outputs)}}}",
+             "set eco_cells {", *cell_lines, "}"]
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,17 @@
 include = "signoff/rxeq_80.limits.toml"
 design = "grade/design.json"
 
+# The grade is its layout's final database with the AFE reset's init added
+# by the ECO stages. Its sources and synthesis are the ECO's.
 [files]
-synth = "build/rxeq_80/1_synth.v"
-odb = "build/rxeq_80/6_final.odb"
-gds = "build/rxeq_80/6_final.gds"
+synth = "build/rxeq_80_eco/1_synth.v"
+odb = "build/rxeq_80_eco/$database.odb"
+gds = "build/rxeq_80_eco/6_final.gds"
+
+# The ECO's first netlist is judged by equivalence alone, before layout
+# (-D database=eco_1_netlist).
+[vars]
+database = "6_final"
 
 [[mode]]
 name = "func"
@@ -149,44 +156,81 @@ reason = "the SRAM view limits these inputs to 0.04 ns of transition, which no c
 # runs, which gate-level simulation repeats on both netlists.
 [[extra_bench]]
 top = "rxeq_tb"
-files = ["build/rxeq_80/src/tb/rxeq_tb.sv"]
-inc = ["build/rxeq_80/src/tb"]
+files = ["build/rxeq_80_eco/src/tb/rxeq_tb.sv"]
+inc = ["build/rxeq_80_eco/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=restarts"]
 
 # PLANTED FAULTS
 # The base's faults, planted in rtl/ and carried into the grade's sources
-# with the ECO's patches and the grade's own. The late error is the one
+# with the response patches, the grade's own and the AFE reset's. The late error is the one
 # that a retimed error broadcast could hide.
 [[fault]]
 patch = "tests/faults/late_error.patch"
-build = "make LEVEL=rxeq_80 grade-sources"
+build = "make grade-eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/coef_reference.patch"
-build = "make LEVEL=rxeq_80 grade-sources"
+build = "make grade-eco-sources"
 fails = "bench"
 
 # HAND-OFF VIEWS
 # The grade's abstract, timing models and hand-off SDC equal the ones that
-# make LEVEL=rxeq_80 views writes from its final database.
+# make LEVEL=rxeq_80_eco views writes from the ECO's final database.
 [[rebuilt]]
 committed = "views/rxeq_80/rxeq.lef"
-built = "build/rxeq_80/views/rxeq.lef"
+built = "build/rxeq_80_eco/views/rxeq.lef"
 
 [[rebuilt]]
 committed = "views/rxeq_80/rxeq_*.lib"
-built = "build/rxeq_80/views/rxeq_*.lib"
+built = "build/rxeq_80_eco/views/rxeq_*.lib"
 
 [[rebuilt]]
 committed = "views/rxeq_80/rxeq_*.sdc"
-built = "build/rxeq_80/views/rxeq_*.sdc"
+built = "build/rxeq_80_eco/views/rxeq_*.sdc"
+
+# FROZEN
+# The ECO starts from the grade's layout, release 1.3's final database, which
+# make rebuilds from the grade's layout sources and the base's stage scripts.
+# Its clock tree is not kept, since the new register is a new sink of the
+# core_clk tree.
+[frozen]
+start = "build/rxeq_80/6_final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+
+# GOALS
+# From the patch, as the specification derives them (section "Functional
+# ECO: AFE reset init"): one register and one gate, and nothing else moved
+# or resized. Nets rerouted are the 8 nets that the two cells touch; the
+# neighbours whose wires the router moves are not yet measured on the
+# grade's layout, and none is allowed for.
+[[goal]]
+figure = "cells_added"
+min = 2
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
 
 # MUTANTS
 # The grade's draw is held to the top, into which the AXI slave and its
-# response logic are flattened, as the ECO level's is. Every other module is
-# unchanged since release 1.1 and is mutated under the base configuration.
+# response logic are flattened, as the ECO level's is, and to the sequencer,
+# which the AFE reset's patch changes. Every other module is unchanged since
+# release 1.1 and is mutated under the base configuration.
 [[mutants.keep]]
 module = "rxeq_clock_unit"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
@@ -201,10 +245,6 @@ reason = "unchanged since release 1.1 and mutated under the base configuration"
 
 [[mutants.keep]]
 module = "rxeq_lane"
-reason = "unchanged since release 1.1 and mutated under the base configuration"
-
-[[mutants.keep]]
-module = "rxeq_sequencer"
 reason = "unchanged since release 1.1 and mutated under the base configuration"
 
 [[mutants.keep]]
