@@ -125,6 +125,47 @@ Power at the workload is 147.1 mW at tt with each SRAM taken at 6.4 mW, and
 the static drop is 0.47% on the worse rail with the feed points of the
 section Power.
 
+The AFE reset's init (after release 1.3)
+----------------------------------------
+
+At this commit the ECO level and the 80 MHz grade start init once per AFE
+reset, on the first core_clk edge at which the core side sees afe_rst_n low
+(specification, section "Functional ECO: AFE reset init"; interface
+specification, section "Resets"). For the chip's software this means that
+during a long AFE reset, such as a line retraining, STATUS.INIT_BUSY clears
+256 core_clk cycles after the reset is seen, COEF reads return the initial
+words, and no register read waits for the release. The change is not
+released; the release notes give what releases 1.1 to 1.3 do instead. The
+outline, pins, supply grid, clock structure and port budgets of both levels
+are those of releases 1.2 and 1.3. The figures below come from run 020 (run
+record "Run 020: the AFE reset's init on the ECO level") and run 021 (run
+record "Run 021: the AFE reset's init on the 80 MHz grade"), on each final
+database with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO level, run 020)
+     - ss
+     - tt
+     - ff
+   * - axi_clk_out at its pin after core_clk, late / early
+     - 3.068 / 2.776 ns
+     - 1.654 / 1.497 ns
+     - 1.073 / 0.971 ns
+   * - core_clk insertion / skew, unscheduled registers
+     - 3.288 / 0.577 ns
+     - –
+     - 1.227 / 0.229 ns
+   * - output hold, worst port
+     - –
+     - –
+     - +0.242 ns (s_axi_bresp[1])
+
+The grade's figures with the init have not been measured at this commit;
+release 1.3's (section "Release 1.3: the 80 MHz grade") are those of its
+layout, to which the ECO adds one register and one gate.
+
 Outline and keep-outs
 ---------------------
 

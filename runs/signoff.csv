@@ -28,7 +28,7 @@ rxeq_80,synth_cells,88908
 rxeq_80,timed_endpoints,35726
 rxeq_80,wire_length_um,3.76109e+06
 rxeq_eco,bench_cycles_per_symbol,72
-rxeq_eco,cell_area_um2,712731
+rxeq_eco,cell_area_um2,712769
 rxeq_eco,core_area_um2,6.56497e+06
 rxeq_eco,die_area_um2,6.67302e+06
 rxeq_eco,excepted_endpoints,168
@@ -36,8 +36,8 @@ rxeq_eco,exceptions,16
 rxeq_eco,hold_slack_ns,0.051632
 rxeq_eco,max_delays_ns,99.999
 rxeq_eco,period_ns,13.333
-rxeq_eco,power_mw,140.2
-rxeq_eco,setup_slack_ns,0.605601
-rxeq_eco,synth_cells,88908
-rxeq_eco,timed_endpoints,35726
-rxeq_eco,wire_length_um,3.821e+06
+rxeq_eco,power_mw,140.204
+rxeq_eco,setup_slack_ns,0.605615
+rxeq_eco,synth_cells,88981
+rxeq_eco,timed_endpoints,35731
+rxeq_eco,wire_length_um,3.82107e+06
