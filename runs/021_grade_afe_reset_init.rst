@@ -86,8 +86,36 @@ the farther 9.9 um from its target, with no layout cell moved.
 The build
 ---------
 
-The grade's layout was rebuilt at this commit's parent scripts into
-build/rxeq_80 (``make LEVEL=rxeq_80 all views``, 6 threads from the tree
-on). Its detailed routing equals release 1.3's (``5_route.odb`` md5
-386d6d46, run 017), in 6,937 s on this machine. The ECO on its final
-database had not run when this record was first written.
+The grade's layout was rebuilt from an empty build folder at db33ae2's
+scripts (``make LEVEL=rxeq_80 all views``, 6 threads from the tree on),
+beside the ECO level's build and sign-off. Its databases equal release
+1.3's: ``5_route.odb`` 386d6d46 (detailed routing 6,937 s on this
+machine) and ``6_final.odb`` 9966a1e4, both as in run 017. The new
+Makefile leaves the layout's keys unchanged, since its sources, scripts and
+paths are the same.
+
+``make LEVEL=rxeq_80_eco eco-level views`` at 85b1631 then ran on that
+database:
+
+.. code-block:: text
+
+   sequencer.afe_running_last_reg: D from clock_unit.afe_reset_to_core.q_reg, leaf clock_leaf_432 (0.058 pF estimated with it), gates , after sequencer.frame_base\[5\]_reg in the chain, before combiner.frame_gamma\[7\]_reg/SCD
+   eco_afe_gate (sky130_fd_sc_hd__and2_1): flush level _054842_ and sequencer.afe_running_last_reg into _130692_/B, which reads cfg_init_reg
+   cells added 2: 1 registers, 0 decode cells, 1 init gate
+   equiv pass: 53 of 53 outputs, 8,578 of 8,578 registers' next states, 8,577 clocks and resets, 456 of 456 macro inputs
+   repair: new cells resized 0 (), cells added 0
+   base cells moved 0, new cells placed 2, the farthest 9.9 um from its target
+
+The routing step (6 threads) was still in detailed routing when this
+record was written, 36 minutes in, and was stopped with the session; it
+left no final database. The next run starts from the placement step's
+database, whose content keys are unchanged.
+
+What is open
+------------
+
+- The ECO's database, GDS and views, sign-off on signoff/rxeq_80.toml and
+  the grade's project checks have not run to their end. The grade's views
+  in views/rxeq_80 are release 1.3's until they do.
+- The nets-rerouted goal of 8 allows no router neighbour; on the ECO level
+  the router moved 28 beside 83 changed nets (run 020).
