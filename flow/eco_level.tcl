@@ -522,6 +522,19 @@ foreach net [$block getNets] {
 }
 set masters_before [lmap name $new_names { [[$block findInst $name] getMaster] getName }]
 repair_design -slew_margin 20 -cap_margin 20
+
+# SETUP REPAIR
+# The init's register drives its gate and its scan successor, which can
+# stand far from it, into init's start, which sits on a long path. Setup is
+# repaired on the placement estimates by sizing the new cells alone, since
+# the goals allow no added cell. The margin of 0.4 ns covers the 0.29 ns by
+# which these estimates read the init's path better than sign-off's
+# extraction of the routed layout (run 021).
+repair_timing -setup -setup_margin 0.4 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_size_down
+set init_path [lindex [find_timing_paths -through [get_pins $afe_register/Q] -path_delay max] 0]
+if {$init_path eq ""} { error "ECO: no timed path through $afe_register/Q" }
+set init_slack [get_property $init_path slack]
 foreach inst $kept { $inst setDoNotTouch 0 }
 foreach net $kept_nets { $net setDoNotTouch 0 }
 set resized [lmap name $new_names master $masters_before {
@@ -530,6 +543,7 @@ set resized [lmap name $new_names master $masters_before {
 }]
 set added [expr {[llength [$block getInsts]] - [dict size $base_cells] - [llength $new_names]}]
 puts $out "repair: new cells resized [llength $resized] ([join $resized {, }]), cells added $added"
+puts $out [format "setup through %s on placement estimates: %.3f ns" $afe_register $init_slack]
 if {$added} { error "ECO: the repair added $added cells, which the goals do not allow for" }
 detailed_placement
 
