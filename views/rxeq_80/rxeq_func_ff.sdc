@@ -53,8 +53,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_max_transition 1.5 [current_design]
 
 # DECISIONS
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -max 6.0 [get_ports dec_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -min 0.0 [get_ports dec_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -max 6.0 [get_ports dec_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -min 0.0 [get_ports dec_*]
 
 # AXI
 # The master runs on the forwarded clock, so the budgets count from
@@ -69,10 +69,10 @@ set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[4][10]
 set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[4][10]_reg/CLK}] -min 0.0 [get_ports {afe_rst_n afe_valid afe_pair* afe_i* afe_q*}]
 
 # SCAN
-set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.update_multiply.k2_low[17]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {lane[0].mac.coef_din0[29]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[4][10]_reg/CLK}] -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[4][10]_reg/CLK}] -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay -clock afe_clk -reference_pin [get_pins {afe_fifo.storage[4][10]_reg/CLK}] -max 10.0 [get_ports {scan_out[8]}]
