@@ -999,8 +999,16 @@ stage. The response cells are added as above. For the init:
   clock leaf, reset, scan enable and scan chain with the nearest sequencer
   register that has ``sequencer.init_done_reg``'s clock gates (none) and
   reset source and whose leaf has room, as the response registers do.
-- Equivalence, legalization, the repair and the routing of changed nets are
-  those of the responses, in the same steps.
+- The register's output also carries its scan link to its chain
+  successor, which can stand far from it, and init's start lies on a long
+  path. After the slew and capacitance repair, setup is repaired on the
+  placement estimates by sizing the new cells alone (no buffer, no cloned
+  gate, no base cell), with a margin of 0.4 ns: on the grade's layout those
+  estimates read the init's path 0.29 ns better than sign-off's extraction
+  of the routed result (run 021). The step reports the init path's
+  estimated slack.
+- Equivalence, legalization, the slew and capacitance repair and the
+  routing of changed nets are those of the responses, in the same steps.
 
 The 80 MHz grade carries the same two patches on the same stage, started
 from its layout's final database (section "Speed grade: 80 MHz";
