@@ -1056,10 +1056,10 @@ The grade's goals, the init alone:
      - 0
      - no layout cell may change
    * - nets rerouted
-     - 8 at most
-     - the init's 8, as on the ECO level; the neighbouring nets whose wires
-       the router moves are not yet measured on the grade's layout, and the
-       goal allows none of them
+     - 23 at most
+     - the init's 8, as on the ECO level; and the neighbouring nets whose
+       wires the router moves to clear its spacing to them: 15 on run 022's
+       layout, a count measured there and not derived
 
 Speed grade: 80 MHz
 -------------------

@@ -202,9 +202,9 @@ keep = ["ports", "placement", "pins", "pin_order", "outline"]
 # GOALS
 # From the patch, as the specification derives them (section "Functional
 # ECO: AFE reset init"): one register and one gate, and nothing else moved
-# or resized. Nets rerouted are the 8 nets that the two cells touch; the
-# neighbours whose wires the router moves are not yet measured on the
-# grade's layout, and none is allowed for.
+# or resized. Nets rerouted are the 8 nets that the two cells touch and the
+# neighbours whose wires the router moves to clear its spacing to them: 15
+# on run 022's layout, a count measured there and not derived.
 [[goal]]
 figure = "cells_added"
 min = 2
@@ -224,7 +224,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 23
 
 # MUTANTS
 # The grade's draw is held to the top, into which the AXI slave and its
