@@ -36,8 +36,10 @@ block was built as a functional ECO on release 1.1's routed database
 BRESP and RRESP now leave registers clocked by axi_clk, like BVALID and
 RVALID, through the port buffers that release 1.1 held at OKAY, so they
 keep within the 13.3 ns output budget of the other AXI outputs (figures
-below). Release 1.2's views are kept in ``views/eco/`` and built into
-``build/rxeq_eco/views`` by ``make LEVEL=eco views``. The figures in the
+below). The ECO level's views are kept in ``views/eco/`` and built into
+``build/rxeq_eco/views`` by ``make LEVEL=eco views``; at this commit they
+carry the AFE reset's init (section "The AFE reset's init (after release
+1.3)"), and release 1.2's are those at its commit, 88083f9. The figures in the
 other sections are release 1.1's unless a row names run 014 or 015. Run
 015 rebuilt both levels from an empty build folder into the same databases,
 and its sign-off held the rebuilt views equal to the committed ones. The
@@ -75,8 +77,11 @@ ports, outline, pins with their layers and positions, supply grid and port
 budgets in ns are release 1.2's, so it takes the 75 MHz block's place in the
 chip floorplan unchanged. Its abstract was compared pin by pin with release
 1.1's (171 pins and 297 rectangles, no difference). The grade's views are in
-``views/rxeq_80/`` and are built into ``build/rxeq_80/views`` by ``make
-LEVEL=rxeq_80 views``. A chip that uses the grade reads those views and its
+``views/rxeq_80/`` and are built into ``build/rxeq_80_eco/views`` by ``make
+LEVEL=rxeq_80_eco views``; at this commit they carry the AFE reset's init
+(section "The AFE reset's init (after release 1.3)"), and release 1.3's are
+those at its commit, 0c24cad, built from the grade's layout into
+``build/rxeq_80/views``. A chip that uses the grade reads those views and its
 own SDC at 12.5 ns; the figures of the other sections are the 75 MHz
 block's. The grade's databases in run 017, release 1.3's run (run record
 "Run 017: release 1.3 from an empty build folder"), equal those of run
@@ -138,9 +143,10 @@ words, and no register read waits for the release. The change is not
 released; the release notes give what releases 1.1 to 1.3 do instead. The
 outline, pins, supply grid, clock structure and port budgets of both levels
 are those of releases 1.2 and 1.3. The figures below come from run 020 (run
-record "Run 020: the AFE reset's init on the ECO level") and run 021 (run
-record "Run 021: the AFE reset's init on the 80 MHz grade"), on each final
-database with sign-off's parasitics.
+record "Run 020: the AFE reset's init on the ECO level") and run 022 (run
+record "Run 022: the grade's AFE reset ECO with its setup repaired"), on
+each final database with sign-off's parasitics. The grade's views in
+views/rxeq_80 are those of run 022's database.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +168,25 @@ database with sign-off's parasitics.
      - –
      - +0.242 ns (s_axi_bresp[1])
 
-The grade's figures with the init have not been measured at this commit;
-release 1.3's (section "Release 1.3: the 80 MHz grade") are those of its
-layout, to which the ECO adds one register and one gate.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (80 MHz grade, run 022)
+     - ss
+     - tt
+     - ff
+   * - axi_clk_out at its pin after core_clk, late / early
+     - 2.837 / 2.566 ns
+     - 1.572 / 1.422 ns
+     - 1.044 / 0.944 ns
+   * - core_clk insertion / skew, unscheduled registers
+     - 3.132 / 0.602 ns
+     - –
+     - 1.157 / 0.233 ns
+   * - output hold, worst port
+     - –
+     - –
+     - +0.231 ns (s_axi_bresp[0])
 
 Outline and keep-outs
 ---------------------
@@ -761,7 +783,7 @@ Clocks).
 
 Release 1.2 is signed off (run 015, make signoff at 88083f9 from an empty
 build folder: SIGNOFF PASS on both levels, every project check passing).
-Its views in ``views/eco/`` come from the ECO level's final database, which
+Its views, in ``views/eco/`` at its commit, come from the ECO level's final database, which
 run 015 rebuilt equal to run 014's, and sign-off held them equal to the
 rebuilt ones there. At that level s_axi_bresp[1] is the block's tightest
 output hold, +0.241 ns at ff (run 015, sign-off).

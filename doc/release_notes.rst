@@ -20,8 +20,16 @@ core_clk edge for as long as the core side sees afe_rst_n low: there init
 ends 256 cycles after the release, STATUS.INIT_BUSY reads 1 throughout the
 reset, and a COEF read, with every read behind it, waits until init ends,
 however long the AFE is held in reset. Run records "Run 020: the AFE
-reset's init on the ECO level" and "Run 021: the AFE reset's init on the
-80 MHz grade" give the builds.
+reset's init on the ECO level", "Run 021: the AFE reset's init on the
+80 MHz grade" and "Run 022: the grade's AFE reset ECO with its setup
+repaired" give the builds. Both levels are signed off with the change: the
+ECO level in run 020 (SIGNOFF PASS, 31 checks, final database c9cfae95,
+which run 022 rebuilt bit for bit with the stage's setup repair), the grade
+in run 022 (SIGNOFF PASS, 32 checks, final database 91eff94e: setup
++0.155 ns at ss, hold +0.033 ns at ff, 147.1 mW, cell area 710,534 um2),
+each with every project check passing. Run 021's grade database missed
+setup by 0.242 ns at ss, from the new register's load, and run 022 sized
+the register and its gate up in the ECO's placement step.
 
 Release 1.3: the 80 MHz grade
 -----------------------------
@@ -30,7 +38,7 @@ Release 1.3 is commit 0c24cad, signed off in run 017. The grade is release
 1.2's function, pin for pin, closed at core_clk 12.5 ns as a level of its
 own (``grade/``, ``make LEVEL=rxeq_80``, ``signoff/rxeq_80.toml``), with
 the base's outline, macros, pins and grid (specification, section "Speed
-grade: 80 MHz"). Its hand-off views are in ``views/rxeq_80``, and the
+grade: 80 MHz"). Its hand-off views are in ``views/rxeq_80`` at its commit, and the
 integration notes give them in section "Release 1.3: the 80 MHz grade".
 
 Release run
@@ -222,7 +230,7 @@ Release 1.2 is commit 88083f9, signed off in run 015. It changes the AXI
 responses to SLVERR and DECERR where release 1.1 answered OKAY, as a
 functional ECO on release 1.1's routed database (``eco/``, ``make
 LEVEL=eco``, ``signoff/rxeq_eco.toml``). Its hand-off views are in
-``views/eco``, and the integration notes give them.
+``views/eco`` at its commit, and the integration notes give them.
 
 Release run
 ~~~~~~~~~~~

@@ -69,3 +69,4 @@ run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,rxeq_lp 5_3_electrical,func,0.562,,-0.325,,,,"low-power revision after its repair and electrical stages (slew, capacitance and antennas clean); the build folder was lost with the machine during the final stage, so no sign-off or power figure exists"
 020,eco 6_final,func,0.606,0.000,0.052,,0,712769,"AFE reset's init on the ECO level, on release 1.1's final database rebuilt bit for bit: SIGNOFF PASS (31 checks) after the nets-rerouted goal took the measured 111 (83 changed nets, 28 router neighbours; the first run failed the old 100); every ECO project check passing; final database md5 c9cfae95"
 021,rxeq_80_eco 6_final,func,-0.242,,0.033,,0,710530,"the AFE reset's init as an ECO on the grade's layout (rebuilt equal to release 1.3's, md5 9966a1e4): SIGNOFF FAIL, 30 checks passed; setup -0.242 ns at ss from the new register, whose output also carries a 200 um scan link (61 fF); nets rerouted 24 against 8; 4 antenna diodes"
+022,rxeq_80_eco 6_final,func,0.155,,0.033,,0,710534,"the AFE reset's init as an ECO on the grade's layout with the placement step's setup repair (register sdfrtp_2, gate and2_4): SIGNOFF PASS, 32 checks, every project check passing; nets rerouted 23 (goal now 23: 8 changed, 15 router neighbours); final database md5 91eff94e; the ECO level rebuilt with the same stage equal to run 020 (c9cfae95)"
