@@ -24,7 +24,8 @@ reset's init on the ECO level", "Run 021: the AFE reset's init on the
 80 MHz grade" and "Run 022: the grade's AFE reset ECO with its setup
 repaired" give the builds. Both levels are signed off with the change: the
 ECO level in run 020 (SIGNOFF PASS, 31 checks, final database c9cfae95,
-which run 022 rebuilt bit for bit with the stage's setup repair), the grade
+which run 022 rebuilt bit for bit with the stage's setup repair and signed
+off again: SIGNOFF PASS, 32 checks, record 16 of 16), the grade
 in run 022 (SIGNOFF PASS, 32 checks, final database 91eff94e: setup
 +0.155 ns at ss, hold +0.033 ns at ff, 147.1 mW, cell area 710,534 um2),
 each with every project check passing. Run 021's grade database missed

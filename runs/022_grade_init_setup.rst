@@ -72,8 +72,14 @@ the flow's own report on its own extraction, not sign-off's.
 The ECO level: the placement step reported no path inside the margin
 (``setup through sequencer.afe_running_last_reg on placement estimates:
 3.458 ns``), and its placement database (0be6cd11) and final database
-(c9cfae95) equal run 020's, so run 020's sign-off of the ECO level stands
-for this commit's stage.
+(c9cfae95) equal run 020's. ``make LEVEL=eco signoff-lane`` at 48975b0
+(without --record, so the record check compared the level's figures with
+runs/signoff.csv) signed it off again: SIGNOFF PASS, 32 checks (record 16
+of 16; levels and faults not applicable), setup +0.606 ns, hold +0.052 ns,
+140.2 mW, and every project check of the lane passed (scan shift 9 chains
+and 8,577 flops, four-state, hold share, views 0 problems, clock targets
+3.288 / 0.577 ns at ss and 1.227 / 0.229 ns at ff, capture order, skew
+schedule, SRAM input transitions).
 
 Sign-off
 --------

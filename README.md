@@ -96,7 +96,7 @@ released.
 
 | Level | Built | Sign-off | Run |
 |---|---|---|---|
-| ECO level | release 1.1's final database rebuilt bit for bit (md5 53e8115b), the ECO on it (md5 c9cfae95) | SIGNOFF PASS (31 checks), every project check passing | run 020 |
+| ECO level | release 1.1's final database rebuilt bit for bit (md5 53e8115b), the ECO on it (md5 c9cfae95), rebuilt equal by this commit's stage | SIGNOFF PASS (32 checks, record 16 of 16), every project check passing | runs 020 and 022 |
 | 80 MHz grade | release 1.3's layout rebuilt bit for bit (md5 9966a1e4), the ECO on it (md5 91eff94e) | SIGNOFF PASS (32 checks), every project check passing | run 022 |
 
 The ECO level's figures (run 020): setup +0.606 ns func at ss, hold +0.052
